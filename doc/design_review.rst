@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan of the hash join engine was reviewed before design work by
+reviewers who had no part in it and were given only the requirements and
+the plan. They worked concrete cases through it and recomputed its
+budgets, and each finding below is a case that fails. Findings R1 to R14
+come from that review, and S1 to S5 were found afterwards, while the
+specification was written. The fixes are in the Hash join engine
+specification and the Hash join engine interface. Any later change to the architecture gets the same review
+and adds its rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A 200-byte build reads its bucket and finds entry 1 free, but the
+       writer only writes the entry after copying 7 segments. A build two
+       keys later reads the same bucket meanwhile and takes the same entry.
+       One build is lost without an overflow count, and its segments leak
+       until a clear.
+     - high
+     - The bucket stage claims the entry (valid, tag, heap pointer, length)
+       in its own read-modify-write, and the writer copies afterwards.
+       Forwarding covers back-to-back builds.
+     - Bench run ``same_bucket`` (distances 1 to 10, short and long keys, a
+       third build that overflows)
+   * - R2
+     - The core read the phase and key format from the control domain. A
+       control reset alone in mid-probe turned the following probes into
+       builds, and a phase write in the middle of an 8-beat key held
+       ``s_key_tready`` low until an empty pipeline that the key could
+       never reach.
+     - high
+     - The core keeps its own copies, reset only by ``core_rst_n`` and
+       loaded between packets. A control reset alone leaves the key stream
+       untouched.
+     - Bench runs ``reset_alone`` and ``commands`` (a phase or format write
+       in every beat of a long key)
+   * - R3
+     - From a random start state, a reset of minimum length with no
+       traffic leaves the flip-flops behind closed clock gates unreset, so
+       they inject a key or show a nonzero count.
+     - high
+     - Each domain's synchronized reset is ORed into every clock gate
+       enable, and the minimum reset length counts the synchronizer and
+       the gate's latch cycle.
+     - Sign-off gate simulation from random starts, bench run
+       ``reset_min``, and the project's four-state reset simulation
+   * - R4
+     - Over the heap row only M6 carries horizontal signals, 1,312 tracks
+       and about 1,130 after the straps. Four lanes need 1,024, five 1,280
+       and six 1,536.
+     - high
+     - ``LANES`` is 3 or 4 with this floorplan. The heap row's M6 strap
+       pitch is widened as far as the drop allows, or one bus moves to M4
+       in the lane band.
+     - Congestion map of the first global route at the chosen ``LANES``,
+       recorded in the run records
+   * - R5
+     - At FF only the 7% on the capture clock was applied. A hold path
+       with 100 ps of non-common clock on each side needs about 18 ps of
+       pessimism and got 7, and sign-off wants 5% early and late in every
+       session.
+     - high
+     - At FF late clock cells get 1.1235 and late data cells 1.05, early
+       cells 0.95, nets 5% and macros a further 10%.
+     - Sign-off timing at SS and FF, with the grade script read in both
+   * - R6
+     - A 32-byte key built as one beat and probed as two beats with an empty
+       second beat has the same length but hashes one more beat, so the
+       match is missed. A 256-byte key with an empty ninth beat passes a
+       length check.
+     - medium
+     - Only a last beat of 1 to 32 contiguous bytes after full beats, at
+       most 8 beats, is a key. Any other packet is dropped whole and
+       counted.
+     - Bench run ``malformed``
+   * - R7
+     - With ``scan_en`` held at 1, OpenSTA passes no clock through the
+       ICGs, so the flow repairs no shift hold behind them. At FF an
+       ``SDFH`` clock-to-output of about 33 ps against 80 ps of leaf skew
+       misses hold by about 55 ps on a direct link.
+     - medium
+     - The flow's constraints leave ``scan_en`` free, so hold is repaired
+       behind the gates.
+     - Project shift timing script (see S1) and the project's scan shift
+       simulation through every chain
+   * - R8
+     - A cut beside dispatch is crossed by heap write data, staging read
+       data and beat 0 (768 wires) plus about 100 control wires, 85% of the
+       1,030 M4 and M6 tracks of the lane band. The plan had counted M2.
+     - medium
+     - Heap write data and staging read data run on M6 over the south band
+       (about 565 tracks). The budget counts M4 and M6 only.
+     - Per-layer congestion map of the first global route
+   * - R9
+     - The bands and halos came to 192 um against a core of 190 um, and
+       30 um of side edge holds about 528 ring pins, short of 544 (545 on
+       the west).
+     - medium
+     - A ring corridor of 26 um, and ring pins over about 40 um of each
+       side edge, down beside the free ends of the heap row, with no M6
+       strap across them.
+     - Floorplan pin placement and the CI floorplan check of pin sides
+       and counts
+   * - R10
+     - Counters on ``ctl_clk`` sample one-cycle core strobes every 2 ns,
+       so the workload's 4,096 probes read as about 2,048.
+     - medium
+     - The counters count on ``core_clk`` and are read over the timed
+       core-to-control path.
+     - Bench run ``workload`` (every counter against the testbench's own
+       count)
+   * - R11
+     - Ring registers within 45 ps of the mean allow one branch 45 ps early
+       and the other 45 ps late, 90 ps of skew against 80 ps.
+     - medium
+     - Every ring register lies within 40 ps of the ring's mean.
+     - Project skew script per domain, after clock tree synthesis and
+       after routing
+   * - R12
+     - A macro tap 50 ps early at FF is about 100 ps early at SS, over the
+       80 ps skew. A macro on a port path would break the 30 ps port window,
+       and hold chains on all 3,438 macro inputs would take about 19% of
+       the cell area.
+     - medium
+     - The macro clock leads by about 30 ps at FF and stays within 80 ps at
+       every corner. The rest of the 50 ps hold comes from path delay and
+       at most one delay cell per input. No port goes to a macro pin.
+     - Project skew script with macro pins, the project's hold buffer area
+       script, and sign-off's clocks check
+   * - R13
+     - An isolated 256-byte probe (9 segments) takes 22 cycles through the
+       reorder buffer against 20, and the plan had measured one-beat
+       probes only.
+     - high
+     - An isolated probe's first match bypasses the reorder macro into the
+       output register, which gives exactly 20 cycles for 9 segments.
+       Stages added for timing must be paid for at the front of the
+       pipeline.
+     - ``probe_latency_cycles`` of bench run ``workload`` over every
+       length from 1 to 256 bytes, which the locked goal reads, and bench
+       run ``long_keys``
+   * - R14
+     - With one signed 4-byte field, the key ``05 00 00 00 61 62`` was
+       written raw to staging and the heap, while the probe's beat 0
+       reached the lane normalized as ``80 00 00 05 61 62``. Every key with
+       an integer field missed.
+     - medium
+     - Staging is written after the normalizer, so staging, heap and lanes
+       all hold the normalized key.
+     - Bench run ``formats``
+   * - S1
+     - Sign-off's ``shift`` mode holds the clock gates' test enable at 1,
+       so OpenSTA passes no clock through them and shift behind the gates
+       is not timed there.
+     - medium
+     - None in sign-off, whose mode is fixed. Shift is timed separately
+       with ``scan_en`` free.
+     - Project script that times shift with ``scan_en`` free on the final
+       extracted netlist at SS and FF, written with the scan work
+   * - S2
+     - A table clear was not ordered against keys, so a build accepted
+       before the clear could write its entry after the walk had passed
+       its row.
+     - high
+     - Every clear, including the one after a core reset, holds
+       ``s_key_tready`` low, waits until the engine is empty, and only then
+       walks.
+     - Bench run ``commands``
+   * - S3
+     - A ``KEY_FORMAT`` write changed the format of keys already accepted,
+       so a key could be hashed under one format and compared under
+       another.
+     - medium
+     - A format write drains the engine like a phase change before the core
+       loads it.
+     - Bench run ``commands``
+   * - S4
+     - Bytes past the end of a key were undefined, so the hash and the
+       heap record depended on whatever the source drove there. A field
+       that reached past the key end had no defined conversion.
+     - medium
+     - Ingress zeroes every byte whose ``tkeep`` bit is 0, and a field that
+       the key does not wholly contain stays unchanged.
+     - Bench run ``formats``
+   * - S5
+     - A core reset in mid-packet made the rest of the packet look like a
+       new key to the engine.
+     - medium
+     - Fixed in the specification as an integration requirement. The key
+       source shares the core reset and abandons its packet, and the first
+       beat after a core reset starts a new packet.
+     - Bench run ``reset_alone``
