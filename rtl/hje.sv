@@ -343,8 +343,8 @@ module hje #(
     .build_pointer    (build_pointer),
     .build_store      (build_store),
     .heap_used        (heap_used),
-    .build_event      (build_event),
-    .overflow_event   (overflow_event),
+    .build_counted    (build_event),
+    .overflow_counted (overflow_event),
     .empty            (bucket_empty)
   );
 

@@ -40,8 +40,8 @@ module hje_bucket (
   output logic         build_store,
 
   output logic [11:0]  heap_used,
-  output logic         build_event,
-  output logic         overflow_event,
+  output logic         build_counted,
+  output logic         overflow_counted,
   output logic         empty
 );
 
@@ -56,6 +56,10 @@ module hje_bucket (
   logic [6:0]   lookup_stage_base;
   logic [3:0]   lookup_segments;
   logic         lookup_forward;
+  logic [7:0]   lookup_select;
+  logic         lookup_room_with;
+  logic         lookup_room_without;
+  logic         last_store;
   logic [63:0]  claimed_word;
 
   // Descriptor register and its skid
@@ -78,13 +82,18 @@ module hje_bucket (
   logic [10:0]  skid_pointer1;
 
   logic [63:0]  bank_data [8];
-  logic [63:0]  read_word;
+  logic [63:0]  bank_new_word [8];
+  logic [7:0]   bank_store;
+  logic [1:0]   bank_candidate [8];
   logic [63:0]  word;
   logic [31:0]  entry;
   logic [63:0]  new_word;
+  logic [11:0]  heap_next;
   logic         room;
   logic         store;
   logic         lookup_write;
+  logic         build_event;
+  logic         overflow_event;
   logic [1:0]   candidate;
   logic [10:0]  pointer0;
   logic         same_bank;
@@ -96,6 +105,7 @@ module hje_bucket (
   logic [1:0]   occupancy;
   logic [3:0]   key_segments;
   logic         lookup_clk;
+  logic         event_clk;
   logic         claimed_clk;
   logic         heap_clk;
   logic         out_clk;
@@ -139,48 +149,83 @@ module hje_bucket (
     lookup_stage_base <= key_stage_base;
     lookup_segments <= key_segments;
     lookup_forward <= same_bank;
+    lookup_select <= 8'b1 << key_bank;
+    lookup_room_with <= ({1'b0, heap_used} + {9'b0, lookup_segments} + {9'b0, key_segments}) <= 13'd2048;
+    lookup_room_without <= ({1'b0, heap_used} + {9'b0, key_segments}) <= 13'd2048;
+    last_store <= build_event;
   end
 
-  // Eight banks, cleared together, read or written one at a time
-  for (genvar b = 0; b < 8; b++) begin : g_bank
-    logic       write_here;
-    logic       read_here;
-    logic [7:0] address;
+  // Find the heap's room before the bank read
+  // The build ahead of this key may still claim segments in the cycle that this key is issued, so both
+  // outcomes are computed then and the claim picks one, to keep the adder off the bank read path.
+  assign room = last_store ? lookup_room_with : lookup_room_without;
+  assign entry = {1'b1, lookup_tag, heap_used[10:0], lookup_len_m1};
 
-    assign write_here = clear_active | (lookup_write & (lookup_bank == 3'(b)));
+  // Eight banks, cleared together, read or written one at a time
+  // Each bank compares and claims on its own read data next to its pins. Only the chosen bank's results
+  // are merged, so the bank select never fans out across the whole bank field.
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    logic        write_here;
+    logic        read_here;
+    logic [7:0]  address;
+    logic [63:0] local_word;
+    logic        local_store;
+
+    assign write_here = clear_active | (lookup_write & lookup_select[b]);
     assign read_here = issue & ~same_bank & (key_bank == 3'(b));
-    assign address = clear_active ? clear_row : ((lookup_write & (lookup_bank == 3'(b))) ? lookup_row : key_row);
+    assign address = clear_active ? clear_row : ((lookup_write & lookup_select[b]) ? lookup_row : key_row);
 
     hje_sram_256x64 u_sram (
       .clk   (clk),
       .ce    (write_here | read_here),
       .we    (write_here),
       .addr  (address),
-      .wdata (clear_active ? 64'd0 : new_word),
+      .wdata (clear_active ? 64'd0 : bank_new_word[b]),
       .rdata (bank_data[b])
     );
-  end
 
-  // Take the read bucket, or the claim written in the cycle before
-  assign read_word = bank_data[lookup_bank];
-  assign word = lookup_forward ? claimed_word : read_word;
+    // Take the read bucket, or the claim written in the cycle before
+    assign local_word = lookup_forward ? claimed_word : bank_data[b];
 
-  // Claim the first free entry when the heap has room for the record. The claim goes from the
-  // bank's read data to its write port in the same cycle, so that the next build can take it.
-  assign room = ({1'b0, heap_used} + {9'b0, lookup_segments}) <= 13'd2048;
-  assign store = room & ~(word[31] & word[63]);
-  assign entry = {1'b1, lookup_tag, heap_used[10:0], lookup_len_m1};
+    // Claim the first free entry when the heap has room for the record
+    assign local_store = room & ~(local_word[31] & local_word[63]);
+    assign bank_store[b] = lookup_select[b] & local_store;
 
-  always_comb begin
-    new_word = word;
-    if (store) begin
-      if (word[31]) begin
-        new_word[63:32] = entry;
-      end else begin
-        new_word[31:0] = entry;
+    always_comb begin
+      bank_new_word[b] = local_word;
+      if (local_store) begin
+        if (local_word[31]) begin
+          bank_new_word[b][63:32] = entry;
+        end else begin
+          bank_new_word[b][31:0] = entry;
+        end
       end
     end
+
+    // Compare tag and length of both entries for a probe
+    assign bank_candidate[b][0] = lookup_select[b] & local_word[31] & (local_word[30:19] == lookup_tag) & (local_word[7:0] == lookup_len_m1);
+    assign bank_candidate[b][1] = lookup_select[b] & local_word[63] & (local_word[62:51] == lookup_tag) & (local_word[39:32] == lookup_len_m1);
   end
+
+  // Merge the chosen bank's results
+  always_comb begin
+    word = '0;
+    new_word = '0;
+    candidate = '0;
+    for (int b = 0; b < 8; b++) begin
+      word = word | ({64{lookup_select[b]}} & bank_data[b]);
+      new_word = new_word | ({64{lookup_select[b]}} & bank_new_word[b]);
+      candidate = candidate | bank_candidate[b];
+    end
+    if (lookup_forward) begin
+      word = claimed_word;
+    end
+    if (!phase) begin
+      candidate = {1'b0, store};
+    end
+  end
+
+  assign store = |bank_store;
 
   hje_clock_gate u_claimed_gate (
     .clk         (clk),
@@ -196,10 +241,31 @@ module hje_bucket (
   assign build_event = lookup_write & store;
   assign overflow_event = lookup_write & ~store;
 
+  // Register the events for the counters
+  hje_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (lookup_write | build_counted | overflow_counted | rst),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      build_counted <= 1'b0;
+      overflow_counted <= 1'b0;
+    end else begin
+      build_counted <= build_event;
+      overflow_counted <= overflow_event;
+    end
+  end
+
   // Bump allocator of heap segments
+  // The gate opens for every build, so the claim only selects the register's data.
+  assign heap_next = heap_used + {8'b0, lookup_segments};
+
   hje_clock_gate u_heap_gate (
     .clk         (clk),
-    .enable      (build_event | clear_start | rst),
+    .enable      (lookup_write | clear_start | rst),
     .test_enable (scan_en),
     .gated_clk   (heap_clk)
   );
@@ -207,14 +273,11 @@ module hje_bucket (
   always_ff @(posedge heap_clk) begin
     if (rst | clear_start) begin
       heap_used <= '0;
-    end else begin
-      heap_used <= heap_used + {8'b0, lookup_segments};
+    end else if (store) begin
+      heap_used <= heap_next;
     end
   end
 
-  // Compare tag and length of both entries for a probe
-  assign candidate[0] = phase ? (word[31] && word[30:19] == lookup_tag && word[7:0] == lookup_len_m1) : store;
-  assign candidate[1] = phase & word[63] & (word[62:51] == lookup_tag) & (word[39:32] == lookup_len_m1);
   assign pointer0 = phase ? word[18:8] : heap_used[10:0];
 
   // Descriptor register, refilled from the skid first
@@ -292,6 +355,6 @@ module hje_bucket (
   assign build_pointer = out_pointer0;
   assign build_store = out_candidate[0];
 
-  assign empty = ~lookup_valid & ~out_valid & ~skid_valid;
+  assign empty = ~lookup_valid & ~out_valid & ~skid_valid & ~build_counted & ~overflow_counted;
 
 endmodule
