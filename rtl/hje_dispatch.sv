@@ -39,15 +39,15 @@ module hje_dispatch #(
   output logic             back_empty
 );
 
-  localparam int LANE_BITS = $clog2(LANES);
-
   logic [5:0]           allocate_pointer;
   logic [5:0]           retire_pointer;
   logic                 tag_free;
   logic                 has_candidate;
   logic                 accept;
-  logic [LANE_BITS-1:0] lane_pointer;
-  logic [LANE_BITS-1:0] lane_index;
+  logic [LANES-1:0]     lane_mask;
+  logic [LANES-1:0]     lane_masked;
+  logic [LANES-1:0]     lane_pick;
+  logic [LANES-1:0]     lane_choice;
   logic                 lane_any;
   logic [31:0][2:0]     stage_beats;
   logic                 allocate_clk;
@@ -71,27 +71,12 @@ module hje_dispatch #(
   assign probe_ready = tag_free & (lane_any | ~has_candidate);
   assign accept = probe_valid & probe_ready;
 
-  // Pick the first ready lane at or after the lane pointer
-  always_comb begin
-    lane_any = 1'b0;
-    lane_index = lane_pointer;
-    for (int offset = LANES - 1; offset >= 0; offset--) begin
-      int index;
-      index = int'(lane_pointer) + offset;
-      if (index >= LANES) begin
-        index = index - LANES;
-      end
-      if (lane_ready[index]) begin
-        lane_any = 1'b1;
-        lane_index = LANE_BITS'(index);
-      end
-    end
-  end
-
-  always_comb begin
-    dispatch_valid = '0;
-    dispatch_valid[lane_index] = accept & has_candidate;
-  end
+  // Pick the lowest ready lane above the last one used, else the lowest
+  assign lane_masked = lane_ready & lane_mask;
+  assign lane_pick = (|lane_masked) ? lane_masked : lane_ready;
+  assign lane_choice = lane_pick & ~(lane_pick - 1'b1);
+  assign lane_any = |lane_ready;
+  assign dispatch_valid = lane_choice & {LANES{accept & has_candidate}};
 
   hje_clock_gate u_lane_gate (
     .clk         (clk),
@@ -102,11 +87,9 @@ module hje_dispatch #(
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
-      lane_pointer <= '0;
-    end else if (lane_index == LANE_BITS'(LANES - 1)) begin
-      lane_pointer <= '0;
+      lane_mask <= '0;
     end else begin
-      lane_pointer <= lane_index + 1'b1;
+      lane_mask <= ~((lane_choice << 1) - 1'b1);
     end
   end
 

@@ -20,8 +20,6 @@ module hje_heap #(
   output logic [7:0][LANES-1:0]  bank_select
 );
 
-  localparam int LANE_BITS = $clog2(LANES);
-
   logic [7:0]            write_hit;
   logic [7:0][LANES-1:0] lane_grant;
   logic [3:0][255:0]     pair_write_data;
@@ -55,9 +53,12 @@ module hje_heap #(
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic [LANES-1:0]     request;
-    logic [LANE_BITS-1:0] priority_pointer;
-    logic [LANE_BITS-1:0] grant_index;
+    logic [LANES-1:0]     priority_mask;
+    logic [LANES-1:0]     masked;
+    logic [LANES-1:0]     pick;
+    logic [LANES-1:0]     grant;
     logic                 grant_any;
+    logic [7:0]           read_row;
     logic                 command_enable;
     logic                 command_write;
     logic [7:0]           command_row;
@@ -76,26 +77,18 @@ module hje_heap #(
       end
     end
 
-    // Pick the first requesting lane at or after the priority pointer
-    always_comb begin
-      grant_any = 1'b0;
-      grant_index = priority_pointer;
-      for (int offset = LANES - 1; offset >= 0; offset--) begin
-        int index;
-        index = int'(priority_pointer) + offset;
-        if (index >= LANES) begin
-          index = index - LANES;
-        end
-        if (request[index]) begin
-          grant_any = ~write_hit[b];
-          grant_index = LANE_BITS'(index);
-        end
-      end
-    end
+    // Grant the lowest requesting lane above the last winner, else the lowest
+    assign masked = request & priority_mask;
+    assign pick = (|masked) ? masked : request;
+    assign grant = pick & ~(pick - 1'b1);
+    assign grant_any = (|request) & ~write_hit[b];
+    assign lane_grant[b] = grant & {LANES{~write_hit[b]}};
 
     always_comb begin
-      lane_grant[b] = '0;
-      lane_grant[b][grant_index] = grant_any;
+      read_row = '0;
+      for (int i = 0; i < LANES; i++) begin
+        read_row = read_row | (heap_read_segment[i][10:3] & {8{grant[i]}});
+      end
     end
 
     // Move priority past the granted lane
@@ -108,11 +101,9 @@ module hje_heap #(
 
     always_ff @(posedge arbiter_clk) begin
       if (rst) begin
-        priority_pointer <= '0;
-      end else if (grant_index == LANE_BITS'(LANES - 1)) begin
-        priority_pointer <= '0;
+        priority_mask <= '0;
       end else begin
-        priority_pointer <= grant_index + 1'b1;
+        priority_mask <= ~((grant << 1) - 1'b1);
       end
     end
 
@@ -137,7 +128,7 @@ module hje_heap #(
     end
 
     always_ff @(posedge command_clk) begin
-      command_row <= write_hit[b] ? heap_write_segment[10:3] : heap_read_segment[grant_index][10:3];
+      command_row <= write_hit[b] ? heap_write_segment[10:3] : read_row;
     end
 
     hje_sram_256x256 u_sram (

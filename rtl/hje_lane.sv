@@ -76,9 +76,16 @@ module hje_lane #(
   logic [2:0]         next_beats;
   logic [3:0]         next_last_segment;
   logic [6:0]         next_stage_base;
-  logic               next_request;
-  logic               next_stage_request;
-  logic [1:0]         result_credit;
+  logic [3:0]         step_request;
+  logic [3:0]         step_stage_request;
+  logic [1:0]         step_select;
+  logic               last_after_step;
+  logic [2:0]         result_claim;
+  logic               queue_claim;
+  logic               queue_full;
+  logic               space_if_granted;
+  logic               space_if_not;
+  logic               result_space;
   logic               fetch_clk;
 
   // Read pipeline, aligned with the heap latency of three cycles
@@ -226,7 +233,7 @@ module hje_lane #(
   assign fetch_probe_last = fetch_second | ~slot_two[fetch_slot];
   assign fetch_done = heap_read_grant & fetch_last & fetch_probe_last;
 
-  assign heap_read_valid = fetch_request & (~fetch_last | (result_credit != 2'd0));
+  assign heap_read_valid = fetch_request & (~fetch_last | result_space);
   assign heap_read_segment = fetch_segment;
   assign stage_read_valid = stage_request;
   assign stage_read_row = stage_row;
@@ -246,9 +253,9 @@ module hje_lane #(
     end
   end
 
-  // Evaluate the requests one cycle ahead, on the next fetch state and on the
-  // descriptor when it is loaded into the next fetch slot, so that the bank and
-  // staging arbiters start from registers
+  // Evaluate the requests one cycle ahead, so that the bank and staging arbiters
+  // start from registers. The grants arrive late and only select among values
+  // prepared from registers.
   assign next_load = load_valid & (load_slot == next_slot);
   assign next_pending = next_load | slot_pending[next_slot];
   assign next_beats = next_load ? load_len_m1[7:5] : slot_beats[next_slot];
@@ -258,8 +265,19 @@ module hje_lane #(
   // Read beat k from staging after the grant of segment k - 2, because beat k
   // lands in the register that still holds beat k - 2, and before the grant of
   // segment k, so that it is there two cycles after that grant
-  assign next_request = next_pending & ((next_staged == next_beats) | ({1'b0, next_staged} >= next_index));
-  assign next_stage_request = next_pending & (next_staged < next_beats) & ({1'b0, next_staged} <= next_index);
+  always_comb begin
+    for (int step = 0; step < 4; step++) begin
+      logic [3:0] index;
+      logic [3:0] staged;
+      index = fetch_index + 4'(step / 2);
+      staged = {1'b0, fetch_staged} + 4'(step % 2);
+      step_request[step] = (staged == {1'b0, slot_beats[fetch_slot]}) | (staged >= index);
+      step_stage_request[step] = (staged < {1'b0, slot_beats[fetch_slot]}) & (staged <= index);
+    end
+  end
+
+  assign step_select = {heap_read_grant, stage_read_grant};
+  assign last_after_step = (fetch_index + 4'd1) == slot_last_segment[fetch_slot];
 
   hje_clock_gate u_fetch_gate (
     .clk         (clk),
@@ -281,14 +299,34 @@ module hje_lane #(
       fetch_second <= next_second;
       fetch_index <= next_index;
       fetch_staged <= next_staged;
-      fetch_request <= next_request;
-      stage_request <= next_stage_request;
+      if (heap_read_grant & fetch_last) begin
+        fetch_request <= next_pending;
+        stage_request <= next_pending & (next_beats != 3'd0);
+      end else if (heap_read_grant | stage_read_grant) begin
+        fetch_request <= step_request[step_select];
+        stage_request <= step_stage_request[step_select];
+      end else if (next_load) begin
+        fetch_request <= 1'b1;
+        stage_request <= load_len_m1[7:5] != 3'd0;
+      end
     end
   end
 
   always_ff @(posedge fetch_clk) begin
-    fetch_last <= next_index == next_last_segment;
-    stage_row <= next_stage_base + 7'(next_staged);
+    if (heap_read_grant & fetch_last) begin
+      fetch_last <= next_last_segment == 4'd0;
+      stage_row <= next_stage_base;
+    end else if (heap_read_grant | stage_read_grant) begin
+      if (heap_read_grant) begin
+        fetch_last <= last_after_step;
+      end
+      if (stage_read_grant) begin
+        stage_row <= stage_row + 7'd1;
+      end
+    end else if (next_load) begin
+      fetch_last <= load_extent[8:5] == 4'd0;
+      stage_row <= load_stage_base;
+    end
   end
 
   // Hold the segment number ready for the bank arbiters. A probe that arrives as
@@ -442,24 +480,41 @@ module hje_lane #(
 
   hje_clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      ((compare_valid & compare_last) | result_pop | (heap_read_grant & fetch_last) | rst),
+    .enable      (result_push | result_pop | rst),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
 
-  // Each last-segment request takes a credit back from the two queue places
+  // Request a last segment only while one of the two queue places is unclaimed
+  // by the results on their way. The flag is registered to keep it off the bank
+  // arbiters, and takes a pop into account one cycle late. It updates every
+  // cycle, so it has no clock gate.
+  assign result_claim = {request_valid & request_last, read_valid & read_last, queue_claim};
+  assign queue_claim = result_valid | (compare_valid & compare_last);
+  assign queue_full = waiting_valid | (result_valid & compare_valid & compare_last);
+  assign space_if_not = ~queue_full & ~((result_claim[0] & (|result_claim[2:1])) | (result_claim[1] & result_claim[2]));
+  assign space_if_granted = ~queue_full & ~(|result_claim);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_space <= 1'b1;
+    end else if (heap_read_grant & fetch_last) begin
+      result_space <= space_if_granted;
+    end else begin
+      result_space <= space_if_not;
+    end
+  end
+
   always_ff @(posedge queue_clk) begin
     if (rst) begin
-      result_credit <= 2'd2;
       result_valid <= 1'b0;
       waiting_valid <= 1'b0;
     end else begin
-      result_credit <= result_credit + {1'b0, result_pop} + {1'b0, compare_valid & compare_last & ~result_push} - {1'b0, heap_read_grant & fetch_last};
       if (result_pop | ~result_valid) begin
         result_valid <= waiting_valid | result_push;
         waiting_valid <= 1'b0;
       end else begin
-        waiting_valid <= waiting_valid | result_push;
+        waiting_valid <= result_push;
       end
     end
   end

@@ -27,8 +27,6 @@ module hje_reorder #(
   output logic                   reorder_empty
 );
 
-  localparam int LANE_BITS = $clog2(LANES);
-
   // Per-tag status
   logic [31:0]          tag_done;
   logic [31:0][1:0]     tag_count;
@@ -56,14 +54,19 @@ module hje_reorder #(
   logic [63:0]          bypass_data;
   logic [LANES-1:0]     write_request;
   logic [LANES-1:0]     write_grant;
-  logic [LANE_BITS-1:0] write_pointer;
-  logic [LANE_BITS-1:0] write_index;
+  logic [LANES-1:0]     write_mask;
+  logic [LANES-1:0]     write_masked;
+  logic [LANES-1:0]     write_pick;
   logic                 write_any;
   logic                 write_valid;
   logic [4:0]           write_tag;
   logic                 write_slot;
   logic                 write_done;
   logic [63:0]          write_data;
+  logic [4:0]           grant_tag;
+  logic                 grant_slot;
+  logic                 grant_done;
+  logic [63:0]          grant_data;
   logic [63:0]          read_data;
   logic                 write_clk;
   logic                 arbiter_clk;
@@ -87,21 +90,22 @@ module hje_reorder #(
     end
   end
 
-  // Read the head's next word while three places are free downstream
+  // Read the head's next word when the output stage has a place for it
   assign read_space = read_pending ? ~skid_valid[0] : ~skid_valid[1];
   assign read = (head_count > head_index) & read_space;
   assign drain_retire = head_done & (head_count == (head_index + {1'b0, read}));
 
   // Send the head's matches straight out once nothing of the head waits ahead of
-  // them. Only other tags go through the macro, so that the write arbiter does not
-  // wait for the head status.
+  // them. They go through the macro only while the output stage is full, so that
+  // the write arbiter never waits for the head status and a stalled output still
+  // lets every lane empty.
   assign head_clear = (head_count == head_index) & ~read_pending & ~(write_valid & (write_tag == head)) & ~skid_valid[1];
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      head_result[i] = result_valid[i] & result_match[i] & (result_tag[i] == head);
-      bypass[i] = head_result[i] & head_clear;
-      write_request[i] = result_valid[i] & result_match[i] & ~head_result[i];
+      head_result[i] = result_tag[i] == head;
+      bypass[i] = result_valid[i] & result_match[i] & head_result[i] & head_clear;
+      write_request[i] = result_valid[i] & result_match[i] & (~head_result[i] | skid_valid[1]);
     end
   end
 
@@ -118,26 +122,10 @@ module hje_reorder #(
   assign reorder_retire = drain_retire | bypass_done;
 
   // Take one other match a cycle into the macro, round robin
-  always_comb begin
-    write_any = 1'b0;
-    write_index = write_pointer;
-    for (int offset = LANES - 1; offset >= 0; offset--) begin
-      int index;
-      index = int'(write_pointer) + offset;
-      if (index >= LANES) begin
-        index = index - LANES;
-      end
-      if (write_request[index]) begin
-        write_any = 1'b1;
-        write_index = LANE_BITS'(index);
-      end
-    end
-  end
-
-  always_comb begin
-    write_grant = '0;
-    write_grant[write_index] = write_any;
-  end
+  assign write_masked = write_request & write_mask;
+  assign write_pick = (|write_masked) ? write_masked : write_request;
+  assign write_grant = write_pick & ~(write_pick - 1'b1);
+  assign write_any = |write_request;
 
   assign result_ready = ~result_match | bypass | write_grant;
 
@@ -150,11 +138,9 @@ module hje_reorder #(
 
   always_ff @(posedge arbiter_clk) begin
     if (rst) begin
-      write_pointer <= '0;
-    end else if (write_index == LANE_BITS'(LANES - 1)) begin
-      write_pointer <= '0;
+      write_mask <= '0;
     end else begin
-      write_pointer <= write_index + 1'b1;
+      write_mask <= ~((write_grant << 1) - 1'b1);
     end
   end
 
@@ -174,11 +160,24 @@ module hje_reorder #(
     end
   end
 
+  always_comb begin
+    grant_tag = '0;
+    grant_slot = 1'b0;
+    grant_done = 1'b0;
+    grant_data = '0;
+    for (int i = 0; i < LANES; i++) begin
+      grant_tag = grant_tag | (result_tag[i] & {5{write_grant[i]}});
+      grant_slot = grant_slot | (result_index[i] & write_grant[i]);
+      grant_done = grant_done | (result_done[i] & write_grant[i]);
+      grant_data = grant_data | (result_data[i] & {64{write_grant[i]}});
+    end
+  end
+
   always_ff @(posedge write_clk) begin
-    write_tag <= result_tag[write_index];
-    write_slot <= result_index[write_index];
-    write_done <= result_done[write_index];
-    write_data <= result_data[write_index];
+    write_tag <= grant_tag;
+    write_slot <= grant_slot;
+    write_done <= grant_done;
+    write_data <= grant_data;
   end
 
   hje_sram_64x64 u_sram (
@@ -264,7 +263,8 @@ module hje_reorder #(
     end
   end
 
-  // Output register with two skid places behind it
+  // Output register with two skid places behind it. Without a pop only an
+  // arrival opens the gate, and the read space rule keeps a place free for it.
   assign arrive = read_pending | bypass_any;
   assign arrive_data = read_pending ? read_data : bypass_data;
   assign pop = m_match_tvalid & m_match_tready;
@@ -284,7 +284,7 @@ module hje_reorder #(
       m_match_tvalid <= skid_valid[0] | arrive;
       skid_valid <= {1'b0, skid_valid[1] | (skid_valid[0] & arrive)};
     end else if (m_match_tvalid) begin
-      skid_valid <= {skid_valid[1] | (skid_valid[0] & arrive), skid_valid[0] | arrive};
+      skid_valid <= {skid_valid[0], 1'b1};
     end else begin
       m_match_tvalid <= arrive;
     end
