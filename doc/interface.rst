@@ -222,8 +222,9 @@ nothing else that you can observe.
      - Reset synchronizer bypass for scan
 
 Every output is driven by a flip-flop, and every input goes to flip-flops
-first. In functional operation ``scan_en`` and ``test_mode`` must be 0, and
-a testbench of the RTL holds them at 0. The scan chains are stitched after
+first. In functional operation ``scan_en`` and ``test_mode`` must be 0.
+``test_mode`` = 1 only makes each reset follow its port, as the Resets
+section states, and the testbench checks that at the ports. The scan chains are stitched after
 synthesis, and only then do ``scan_in`` and ``scan_out`` carry data.
 
 

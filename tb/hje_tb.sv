@@ -25,6 +25,7 @@ module hje_tb;
   localparam int OP_NOTE       = 18;
   localparam int OP_END        = 19;
   localparam int OP_MATCHES    = 20;
+  localparam int OP_TEST_MODE  = 21;
 
   localparam logic [7:0] KEY_RATE      = 8'h01;
   localparam logic [7:0] KEY_LATENCY   = 8'h02;
@@ -46,6 +47,8 @@ module hje_tb;
   localparam longint OP_LIMIT    = 60000;
   localparam longint RUN_LIMIT   = 600000;
   localparam longint CLEAR_ROWS  = 256;
+  localparam int     LATENCY_MAX = 20;
+  localparam real    LANE_RATE   = 0.225;
 
   // Register map
   localparam logic [11:0] ID_ADDR             = 12'h000;
@@ -225,6 +228,7 @@ module hje_tb;
   int      latency_count;
 
   // Reset bookkeeping
+  int      settle_edges;
   int      core_low_edges;
   int      ctl_low_edges;
   int      core_low_ctl_edges;
@@ -459,7 +463,7 @@ module hje_tb;
         key_flush();
         match_pending = 1'b0;
       end
-      if (core_low_edges >= 3) begin
+      if (core_low_edges >= settle_edges) begin
         if (s_key_tready)
           fail("s_key_tready high during core reset");
         if (m_match_tvalid)
@@ -480,17 +484,20 @@ module hje_tb;
       ctl_low_edges = ctl_rst_n ? 0 : ctl_low_edges + 1;
       core_low_ctl_edges = core_rst_n ? 0 : core_low_ctl_edges + 1;
       #(0.1 * period);
-      if (ctl_low_edges >= 3 || core_low_ctl_edges >= 4) begin
+
+      // Allow a core reset one more control edge, except when test_mode bypasses its synchronizer
+      if (ctl_low_edges >= settle_edges || core_low_ctl_edges >= settle_edges + (test_mode ? 0 : 1)) begin
         if (s_axil_awready || s_axil_wready || s_axil_arready)
           fail("AXI4-Lite ready high while a reset is asserted");
       end
-      if (ctl_low_edges >= 3 && (s_axil_bvalid || s_axil_rvalid))
+      if (ctl_low_edges >= settle_edges && (s_axil_bvalid || s_axil_rvalid))
         fail("AXI4-Lite response valid during control reset");
     end
   end
 
   // Ring: random data in, the same data out two ring cycles later
   initial begin : ring_side
+    int pass_edges;
     @(posedge judging);
     forever begin
       @(posedge ring_clk);
@@ -503,13 +510,16 @@ module hje_tb;
         ring_high_edges++;
       end
       ring_history[ring_edges % 4] = ring_in;
+
+      // Expect data through both stages 2 edges after release in test mode, else 6
+      pass_edges = test_mode ? 2 : 6;
       #0.05;
-      if (ring_low_edges >= 3 && ring_out !== '0)
+      if (ring_low_edges >= settle_edges && ring_out !== '0)
         fail("ring_out not zero during ring reset");
-      if (ring_high_edges > 5 && ring_out !== ring_history[(ring_edges - 1) % 4])
+      if (ring_high_edges >= pass_edges && ring_out !== ring_history[(ring_edges - 1) % 4])
         fail("ring_out is not ring_in of two ring cycles before");
-      if (ring_high_edges >= 1 && ring_high_edges <= 5
-          && ring_out !== '0 && ring_out !== ring_history[(ring_edges - 1) % 4])
+      if (ring_high_edges >= 1 && ring_high_edges < pass_edges
+          && ring_out !== '0 && (test_mode || ring_out !== ring_history[(ring_edges - 1) % 4]))
         fail("ring_out neither zero nor ring_in after ring reset");
       for (int i = 0; i < 17; i++)
         ring_in[32 * i +: 32] = $urandom;
@@ -920,6 +930,18 @@ module hje_tb;
     s_axil_rready = 1'b0;
   endtask
 
+  // Change test_mode only while no reset is asserted and every synchronizer is settled
+  task automatic run_test_mode(input bit value);
+    if (!core_rst_n || !ctl_rst_n || !ring_rst_n)
+      fail("test_mode changed during a reset");
+    @(posedge ctl_clk);
+    #(0.05 * period);
+    test_mode = value;
+    settle_edges = value ? 1 : 3;
+    $display("test_mode %0d at core cycle %0d", value, core_cycle);
+    $fflush();
+  endtask
+
   task automatic run_figures();
     int lanes;
     real rate;
@@ -938,6 +960,12 @@ module hje_tb;
     $fflush();
     $display("FIGURE probe_latency_cycles %0d", latency_worst);
     $fflush();
+
+    // Hold the figures to the specification's throughput and latency
+    if (rate < (LANE_RATE * lanes < 1.0 ? LANE_RATE * lanes : 1.0) - 1e-9)
+      fail($sformatf("%0.4f probes per cycle, below %0.3f for %0d lanes", rate, LANE_RATE * lanes, lanes));
+    if (latency_worst > LATENCY_MAX)
+      fail($sformatf("probe-to-match latency %0d cycles, above %0d", latency_worst, LATENCY_MAX));
   endtask
 
   task automatic load_case();
@@ -1055,6 +1083,7 @@ module hje_tb;
     latency_worst = -1;
     latency_worst_length = 0;
     latency_count = 0;
+    settle_edges = 3;
     core_low_edges = 0;
     ctl_low_edges = 0;
     core_low_ctl_edges = 0;
@@ -1191,6 +1220,8 @@ module hje_tb;
           wait_key_queue();
         OP_MATCHES:
           wait_matches(int'(a));
+        OP_TEST_MODE:
+          run_test_mode(a[0]);
         OP_FIGURES:
           run_figures();
         OP_COUNT_READ:

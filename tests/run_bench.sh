@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 runs=(workload long_keys formats same_bucket malformed registers commands backpressure
       overflow reset_alone reset_min ring)
-out=build/verify
+out=${BENCH_OUT:-build/verify}
 run_seconds=60
 
 for tool in verilator python3 timeout; do

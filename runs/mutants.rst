@@ -1,0 +1,147 @@
+Mutant survivors and coverage
+=============================
+
+The mutant check of ``signoff run --only mutants`` passed its bars on the twelve-run testbench, but three
+mutants of the first draw survived. The bench was improved for each one that a port can show, the check
+was run again on the same draw and on a second one (``--seed 2``), and coverage was run last.
+
+.. code-block:: text
+
+   all pass 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent, 1 set aside)
+   control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   survivor 15 (all): rtl/hje_sync.sv:18: u_ring_sync.rst_n_in stuck at 0 in '~rst_n_in'
+   survivor 16 (all): rtl/hje_sram_128x64.sv:13: u_staging.g_macro[0].u_sram.ren stuck at 1
+   survivor 102 (control): rtl/hje_staging.sv:123: u_staging.read_issued stuck at 0
+
+
+Staging read register (102)
+---------------------------
+
+With ``read_issued`` stuck at 0 the staging read-data register never loads, so every beat from 1 to 7
+that a lane or the build writer fetches reads as the register's start value. The build writer then
+stores that same value in the heap record, and the lane compares it with itself, so every probe whose
+beat 0, length and hash agree with a stored key still matched. The colliding pairs in ``long_keys`` and
+``same_bucket`` were solved from random keys and differed in beat 0, where the compare works from the
+descriptor and not from staging.
+
+``long_keys`` now ends with twins that differ only after beat 0. Because the hash is linear over XOR,
+a change of ``v`` in word *i* of a later beat and of ``rotl(v, 5i - 5j)`` in word *j* of the same beat
+leaves the 32-bit hash unchanged. For every key of 2 to 8 beats the generator builds the key and its
+twin changed in the last beat back to back, so the bucket holds two candidates with equal tag and
+length, and a third twin overflows. The probes then take the key and one twin for each later beat (1 to
+7), first in order and then reversed. Each probe must give exactly its own match word, or none, and the
+mutant gives two words for the first probe.
+
+
+Test-mode reset bypass (15)
+---------------------------
+
+No run drove ``test_mode`` high, so the bypass in the reset synchronizers was never exercised. The
+``ring`` run now ends with a section in test mode. The port monitors expect every reset to act at the
+first edge of its clock and to end at the first edge after its port rises:
+
+- ``ring_out`` is 0 after the first ring edge with ``ring_rst_n`` low, still 0 after the first edge
+  past release, and equal to ``ring_in`` of two edges before from the second edge on.
+- ``s_key_tready`` and ``m_match_tvalid`` are low after the first core edge of a core reset. A core
+  reset is applied with match words held at the output (``m_match_tready`` low), so the valid falls.
+- ``awready``, ``wready`` and ``arready`` are low after the first control edge of a control or core
+  reset, and ``bvalid`` and ``rvalid`` after the first edge of a control reset.
+- Builds, probes, reads and a ``STATUS`` read in the first cycle after each reset follow, so a domain
+  that stays in reset hangs the run.
+
+The mutant was rebuilt by hand before the sign-off run and failed at once (``ring_out is not ring_in of
+two ring cycles before``). So did three hand-made variants on the other synchronizers: the bypass removed
+from the core synchronizer (``s_key_tready high during core reset``) and from the control synchronizer
+(``AXI4-Lite ready high while a reset is asserted``), and either domain held in reset in test mode
+(watchdog).
+
+
+Throughput and latency (second draw, 11)
+----------------------------------------
+
+Survivor 11 of the second draw stuck bit 1 of ``{1'b0, pop} + 2'd1`` at 0 in ``u_bucket.issue_ok``. The
+bucket stage then never issues in a cycle in which its descriptor leaves, which halves the probe rate
+but loses no key. The ``workload`` run printed the rate and the latency as figures without judging
+them. It now fails when the rate falls below min(1.0, 0.225 x ``LANES``) or the probe-to-match latency
+exceeds 20 cycles. The mutant, built by hand, gives 0.5004 probes per cycle and fails.
+
+
+Survivors that no port-level test reaches
+-----------------------------------------
+
+Three survivors change only how a staging register file is read or written, in ways that the read-data
+register never passes on. They stay as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 16 (first draw)
+     - ``ren`` of staging macro 0 stuck at 1
+     - The macro then also reads in cycles without a grant. The read-data register loads only in the
+       cycle after a granted read, when the macro output holds that read's row in both designs, and a
+       read never changes the stored data.
+   * - 2 (second draw)
+     - ``read_issued`` loads 1 instead of ``grant_any``
+     - The read-data register then loads in every cycle instead of only after a grant. The macro
+       output changes only at a granted read, which the register takes in the next cycle in both
+       designs, so the extra loads store the value that it already holds.
+   * - 14 (second draw)
+     - write clock of staging macro 3 inverted
+     - The write lands half a cycle early with the same row and data, because every write input comes
+       from a flip-flop. Only a read of that row in the same cycle could see the difference. A beat is
+       read only after its key has passed the hasher and the bucket stage, and its row is written again
+       only after the key is freed.
+
+For mutant 14, a temporary monitor bound to ``hje_staging`` (outside the repository) counted the cycles
+in which a granted read and a write address the same row. Over the twelve runs it found none in 10,295
+granted reads.
+
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - All drawn
+     - Control
+     - Survivors
+   * - Seed 1, previous bench
+     - 28 of 30
+     - 19 of 20
+     - 15, 16, 102
+   * - Seed 1, final bench
+     - 29 of 30
+     - 20 of 20
+     - 16
+   * - Seed 2, bench with twins and test mode
+     - 27 of 30
+     - 20 of 20
+     - 2, 11, 14
+   * - Seed 2, final bench
+     - 28 of 30
+     - 20 of 20
+     - 2, 14
+
+On the first draw 3 mutants were proved equivalent and 1 was set aside as a scan-only change. On the
+second draw 1 was proved equivalent. Each mutant run took about 200 s with 6 jobs.
+
+Coverage of the final bench reached every line and every branch of the RTL (737 of 737 lines, 256 of
+256 branches), and no exclusion was needed. Before the test-mode section the only miss was the
+``test_mode`` arm of ``hje_sync.sv`` line 18 (255 of 256 branches).
+
+All twelve runs pass with ``tests/run_bench.sh`` in about 10 s of simulation. The new ``long_keys``
+section adds about 1,500 core cycles and the test-mode section of ``ring`` about 3,200.
+
+
+Not checked
+-----------
+
+The gate-level runs were not repeated. The ``ring`` run now drives ``test_mode`` high, and that
+section has run only on the RTL.
