@@ -1,0 +1,81 @@
+# Functional mode
+
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# ctl_clk
+# The control clock is the core clock's PLL output divided by two, with rising edges aligned, so both
+# clocks start at 0 and every path between them is timed.
+create_clock -name ctl_clk -period 2000 [get_ports ctl_clk]
+set_clock_uncertainty -setup 60 [get_clocks ctl_clk]
+set_clock_uncertainty -hold 10 [get_clocks ctl_clk]
+
+# ring_clk
+create_clock -name ring_clk -period 909.1 [get_ports ring_clk]
+set_clock_uncertainty -setup 27.3 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# ring_clk is asynchronous to both other clocks, but the ring segment has no connection to the engine, so no
+# path crosses and no clock groups are set. A crossing that appeared would be timed as synchronous and seen.
+
+# Turn scan off
+# Function runs with test_mode low, so each reset synchronizer drives its own reset.
+set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::flow_scan_free]} {
+  # Function runs with scan_en low. The flow leaves it free so that shift hold is repaired behind the clock gates.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drive the inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Load the outputs
+# The south, west and east neighbours abut and take 4 fF. The north edge faces the control fabric and takes 10 fF.
+set_load 4 [all_outputs]
+set_load 10 [get_ports -filter "direction == output" {s_axil_* scan_out*}]
+
+# Long-life grade
+source constraints/hje_grade.tcl
+
+# Key input and match output
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 400 [get_ports -filter "direction == input" {s_key_* m_match_*}]
+set_input_delay {*}$core_outside -min 0 [get_ports -filter "direction == input" {s_key_* m_match_*}]
+set_output_delay {*}$core_outside -max 450 [get_ports -filter "direction == output" {s_key_* m_match_*}]
+set_output_delay {*}$core_outside -min 0 [get_ports -filter "direction == output" {s_key_* m_match_*}]
+
+# Registers
+set ctl_outside [at_mean_arrival ctl_clk]
+set_input_delay {*}$ctl_outside -max 1000 [get_ports -filter "direction == input" s_axil_*]
+set_input_delay {*}$ctl_outside -min 0 [get_ports -filter "direction == input" s_axil_*]
+set_output_delay {*}$ctl_outside -max 1000 [get_ports -filter "direction == output" s_axil_*]
+set_output_delay {*}$ctl_outside -min 0 [get_ports -filter "direction == output" s_axil_*]
+
+# Ring segment
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 400 [get_ports ring_in*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in*]
+set_output_delay {*}$ring_outside -max 400 [get_ports ring_out*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
+
+# Scan access
+# The scan ports carry nothing in function, so they get zero delays, which keep every endpoint constrained.
+set_input_delay {*}$core_outside 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+
+# Reset ports
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$ctl_outside 0 [get_ports ctl_rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# Each reset port is asynchronous and enters a two-flop synchronizer in its own domain. Bound the wire to the
+# first stage by one period of that domain and drop its hold check.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 2000 -from [get_ports ctl_rst_n]
+set_false_path -hold -from [get_ports ctl_rst_n]
+set_max_delay -ignore_clock_latency 909.1 -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]

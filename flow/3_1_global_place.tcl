@@ -1,0 +1,33 @@
+# Global placement
+
+source flow/common.tcl
+load_stage 2_4_pdn
+
+# Routing layers and cells
+# Signals stay on M2 to M7, because M8 and M9 carry power. The grade has set the clock range already.
+set_routing_layers -signal M2-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Place timing-driven
+# Cells fill about a quarter of the free core, so a density target of 0.55 spreads them over the bands
+# without pulling the lanes into the heap channels.
+global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+
+# Buffer the ports and repair slew and load
+# Every switching port gets its own buffer next to the pin. Repairs hold the grade's 75 ps limit.
+estimate_parasitics -placement
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+repair_design -slew_margin 10 -cap_margin 10
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+# Connect the new cells' supplies
+global_connect
+
+save_stage 3_1_global_place
