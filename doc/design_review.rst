@@ -165,7 +165,11 @@ and adds its rows here.
      - None in sign-off, whose mode is fixed. Shift is timed separately
        with ``scan_en`` free.
      - Project script that times shift with ``scan_en`` free on the final
-       extracted netlist at SS and FF, written with the scan work
+       extracted netlist at SS and FF. Open: the script is not written
+       yet, because the chains are not stitched, so shift hold behind the
+       gates is unchecked. Sign-off's timing notes state that it times
+       registers behind a gate whose test enable is held at 1, and this
+       is to be confirmed on the first routed design.
    * - S2
      - A table clear was not ordered against keys, so a build accepted
        before the clear could write its entry after the walk had passed

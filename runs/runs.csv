@@ -1,0 +1,5 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+first_synthesis,1_synth,not run,not run,not run,not run,not run,7479,01_synthesis.rst
+first_placement,3_2_detail_place,-112.5,-4712,not run,not run,not run,41093,02_first_placement.rst
+constraints_early,2_4_pdn,not judged,not judged,not judged,not run,not run,not read,03_constraints_early.rst
+setup_repair_trial,3_2_detail_place,-180.7,-17242,not run,not run,not run,41098,04_setup_repair_trial.rst

@@ -8,24 +8,27 @@ The hash join engine is one of the eight string-key join engines of a columnar d
 
 ## Targets and measured results
 
+Figures come from the runs named, at the commit named. Timing figures so far are placement estimates with ideal clocks, so they are not sign-off figures. The macros' timing views are typical only, so every figure that rests on them is an estimate.
+
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Probe throughput, keys up to 32 bytes | at least min(1.0, 0.225 x LANES) = 0.9 probes per cycle | 1.0 probes per cycle | see `runs/README.md`, bench run `test=workload` |
-| Probe-to-match latency, no contention | at most 20 core cycles | 19 cycles (8-beat probe) | bench run `test=workload` |
-| Bench runs | 12 of 12 pass | 12 of 12 | `signoff --only lock,design,bench` |
-| Mutants | 26 of 30, 14 of 20 in control logic | passed, 3 survivors | `signoff --only mutants` |
-| Placed instances | about 50,000 | 49,067 cells after synthesis | first synthesis |
-| Setup at SS, func, derated | slack not negative | see table of runs | placement only |
-| Hold at SS and FF, every mode | slack not negative | not measured (no clock tree yet) | |
+| Probe throughput, keys up to 32 bytes | at least min(1.0, 0.225 x LANES) = 0.9 probes per cycle | 1.0 probes per cycle | e294337, `signoff --only bench`, run `test=workload` |
+| Probe-to-match latency, no contention | at most 20 core cycles | 19 cycles (8-beat probe) | e294337, same run |
+| Bench runs | 12 of 12 pass | 12 of 12 | e294337, `signoff --only bench` |
+| Coverage | 90% of lines and branches | 737 of 737 lines, 256 of 256 branches | e294337, `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, see `runs/mutants.rst`) | e294337, `signoff --only mutants` |
+| Placed instances | about 50,000 | 49,067 cells after synthesis, LANES = 4 | 9203e72, run synth-1 |
+| Setup at SS, `func`, derated | slack not negative | -111 ps, 7 endpoints (placement estimate) | 3b27939, run place-2 |
+| Hold at SS and FF, every mode | slack not negative | not measured, no clock tree yet | |
 | Transition | 75 ps signal, 45 ps clock | not measured after the tree | |
-| Skew per domain | at most 80 ps | not measured (no clock tree yet) | |
-| Clock trunk below M6 | none | not measured (not routed) | |
-| SLVT share of cells | at most 28% | 8.3% after synthesis | first synthesis |
+| Skew per domain | at most 80 ps | not measured, no clock tree yet | |
+| Clock trunk below M6 | none | not measured, not routed | |
+| SLVT share of cells | at most 28% | 8.3% after synthesis | 9203e72, run synth-1 |
 | Hold buffer area | under 10% of cell area | not measured | |
 | Static IR drop per rail | at most 1.0% (block share of 2%) | not measured | |
-| Utilization | about 50% | see table of runs | |
+| Utilization | about 50% | 54% with placement buffers | 3b27939, run place-2 |
 
-The rows that name no run have no figure yet. `runs/README.md` holds the table of runs with the commit of each.
+The picture shows run place-2 after detailed placement: the heap row under the ring corridor, the lane logic below it, and the bucket, staging and reorder macros along the south edge. `runs/README.md` holds the table of runs.
 
 ## Using the repository
 

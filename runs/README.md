@@ -1,0 +1,15 @@
+# Runs
+
+Each row is one run of the flow on the full design at the commit named. Timing is setup in the `func` mode at SS with the long-life grade's derates and ideal clocks (no tree yet), estimated from placement. "Hold", "Overflow" and "DRC" stay empty until a run reaches the clock tree, global route and detailed route.
+
+| Run | Commit | Stage reached | WNS (ps) | TNS (ns) | Hold (ps) | Overflow | DRC | Cell area (um2) | Record |
+|---|---|---|---|---|---|---|---|---|---|
+| synth-1 | 9203e72 | synthesis | | | | | | 7,446 (49,067 cells) | |
+| place-1 | 9203e72 | global placement | -271 | -101.0 | | | | 41,005 design area, 54% | [bucket-timing](bucket-timing.rst) |
+| place-2 | 3b27939 | detailed placement | -111 | -0.85 | | | | 41,311 design area, 54% | [bucket-timing](bucket-timing.rst) |
+
+The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
+
+`mutants.rst` records the mutant runs and the bench changes that answered their survivors.
+
+Runs place-1 and place-2 used the flow scripts as they stood before their first commit, which followed both runs. The commit named is that of the RTL.
