@@ -24,6 +24,10 @@ module hje_heap #(
   logic [7:0][LANES-1:0] lane_grant;
   logic [3:0][255:0]     pair_write_data;
   logic [3:0]            pair_clk;
+  logic [11*LANES-1:0]   segment_flat;
+
+  // Flatten the segments for simulators without variable selects of packed arrays
+  assign segment_flat = heap_read_segment;
 
   // The build writer always wins its bank. Build and probe phases never overlap,
   // so a lane never waits on it in operation.
@@ -73,7 +77,7 @@ module hje_heap #(
 
     always_comb begin
       for (int i = 0; i < LANES; i++) begin
-        request[i] = heap_read_valid[i] & (heap_read_segment[i][2:0] == 3'(b));
+        request[i] = heap_read_valid[i] & (segment_flat[11 * i +: 3] == 3'(b));
       end
     end
 
@@ -87,7 +91,7 @@ module hje_heap #(
     always_comb begin
       read_row = '0;
       for (int i = 0; i < LANES; i++) begin
-        read_row = read_row | (heap_read_segment[i][10:3] & {8{grant[i]}});
+        read_row = read_row | (segment_flat[11 * i + 3 +: 8] & {8{grant[i]}});
       end
     end
 

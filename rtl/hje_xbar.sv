@@ -13,6 +13,11 @@ module hje_xbar #(
   output logic [LANES-1:0][255:0] lane_data
 );
 
+  // Flatten the select for simulators without variable selects of packed arrays
+  logic [8*LANES-1:0] select_flat;
+
+  assign select_flat = bank_select;
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [255:0] bus;
     logic [7:0]   selected;
@@ -23,7 +28,7 @@ module hje_xbar #(
     always_comb begin
       bus = '0;
       for (int b = 0; b < 8; b++) begin
-        selected[b] = bank_select[b][i];
+        selected[b] = select_flat[LANES * b + i];
         bus = bus | (bank_data[b] & {256{selected[b]}});
       end
     end
