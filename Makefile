@@ -80,6 +80,7 @@ ci-flow:
 # Each sign-off run gets its own folder, because a run empties the folder that it writes.
 ci: ci-flow
 	bash tests/run_bench.sh
+	bash tests/reset_x/run.sh
 	signoff run signoff/hje.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/function
 	signoff run signoff/hje.toml -j 8 --early $(FLOW_DIR)/3_1_global_place.odb --out build/ci/early
 
