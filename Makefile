@@ -61,7 +61,8 @@ trial-route: detail-place
 CHECK_STAGE ?= 3_2_detail_place
 check-placed: $(if $(filter 3_1_global_place,$(CHECK_STAGE)),global-place,detail-place)
 	for sdc in constraints/hje_func.sdc constraints/hje_shift.sdc; do \
-	  CHECK_ODB=$(FLOW_DIR)/$(CHECK_STAGE).odb CHECK_SDC=$$sdc $(OPENROAD) flow/check_placed.tcl; \
+	  CHECK_ODB=$(FLOW_DIR)/$(CHECK_STAGE).odb CHECK_SDC=$$sdc CHECK_LEGAL=$(if $(filter 3_1_global_place,$(CHECK_STAGE)),0,1) \
+	    $(OPENROAD) flow/check_placed.tcl; \
 	done
 
 check-floorplan: $(if $(filter 3_1_global_place,$(CHECK_STAGE)),global-place,detail-place)

@@ -38,8 +38,16 @@ if {[catch {read_sdc $sdc_file} message]} {
 
 # Check constraints
 # check_setup must print nothing: no unconstrained endpoint, unclocked register, loop or missing port delay.
+# In shift, OpenSTA passes no clock through a clock gate whose test enable is held at 1 and the scan
+# multiplexers deselect every D pin, so unclocked registers and unconstrained endpoints are expected there
+# and only the other checks apply.
+set check_legal [expr {[info exists ::env(CHECK_LEGAL)] ? $::env(CHECK_LEGAL) : 1}]
 sta::redirect_string_begin
-check_setup -verbose
+if {[string match *shift* [file tail $sdc_file]]} {
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks
+} else {
+  check_setup -verbose
+}
 set setup_report [string trim [sta::redirect_string_end]]
 if {$setup_report ne ""} {
   puts $setup_report
@@ -86,7 +94,9 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 if {[llength $macros] != 21} {
   fail "found [llength $macros] macros, not 21"
 }
-if {[catch {check_placement -verbose} message]} {
+# Check cell legality once cells are legalized
+# Global placement leaves cells off the rows, so only detailed placement is held to the rows and sites.
+if {$check_legal && [catch {check_placement -verbose} message]} {
   fail "check_placement: $message"
 }
 
@@ -113,7 +123,8 @@ if {$open_pins} {
 }
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
-foreach net {VDD VSS} {
+# Check that every shape reaches the grid, once cells sit on the follow-pins
+foreach net [expr {$check_legal ? {VDD VSS} : {}}] {
   if {[catch {check_power_grid -net $net -error_file $flow_dir/check_$net.rpt} message]} {
     fail "$net grid: $message"
   }

@@ -126,7 +126,7 @@ module hje_build #(
 
   hje_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_load | heap_write_ready | rst),
+    .enable      (write_load | (heap_write_valid & heap_write_ready) | rst),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
