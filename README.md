@@ -36,7 +36,7 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the flow through global placement with its checks, the sign-off groups lock, design, bench and mutants, and the early sign-off check on the placed database |
+| `make ci` | The test command: the flow through global placement with its checks, the testbench, the four-state reset simulation, the sign-off groups lock, design, bench, coverage and mutants, and the early sign-off check on the placed database |
 | `bash tests/run_bench.sh` | The twelve testbench runs in Verilator, with the reference model's own checks |
 | `make place` | Synthesis, scan flip-flops, floorplan, pins, power grid and placement, each stage saved in `build/flow` |
 | `make trial-route` | A trial global route of the placed design, for the congestion map |
@@ -62,4 +62,5 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 - Clock tree synthesis, routing, the GDS and the full sign-off run have not been done yet, so setup after the tree, hold, skew, transitions, clock layers, hold buffer area and IR drop are unmeasured.
 - Scan flip-flops are in place but the 16 chains are not yet stitched, and the scan shift simulation and the shift timing script with `scan_en` free (design review case S1) are not written.
-- Coverage has not reached its bar yet and is not in CI.
+- Setup after detailed placement misses by 111 ps on the bucket candidate path (run place-2, `runs/bucket-timing.rst`), against the aim of 50 ps before the clock tree.
+- The target scripts in `scripts/targets/` have not yet run on this design, because it has no clock tree or routing. The four-state reset simulation (`tests/reset_x/run.sh`) passes and runs in CI.

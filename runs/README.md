@@ -10,6 +10,6 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
-`mutants.rst` records the mutant runs and the bench changes that answered their survivors.
+`runs.csv` is the flow's own log of its runs, with a record for each (`01_synthesis.rst` onwards), kept as the flow scripts were developed. The table above names the runs that the RTL changes were judged on. `mutants.rst` records the mutant runs and the bench changes that answered their survivors.
 
 Runs place-1 and place-2 used the flow scripts as they stood before their first commit, which followed both runs. The commit named is that of the RTL.
