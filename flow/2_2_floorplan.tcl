@@ -132,16 +132,6 @@ if {$key_gap < 20.0} {
   error "floorplan: the key logic gap is only $key_gap um"
 }
 
-# Limit density in the heap channels
-# Each channel carries the pins of two banks, over a thousand on M4 along 84 um. Cells in the channel are held
-# to half its area, so the crossbar taps and write registers leave room to reach the pins.
-for {set pair 0} {$pair < 4} {incr pair} {
-  set west [[$block findInst [lindex $heap_banks [expr {2 * $pair}]]] getBBox]
-  set east [[$block findInst [lindex $heap_banks [expr {2 * $pair + 1}]]] getBBox]
-  set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$east yMax]]
-  $blockage setMaxDensity 50
-}
-
 # Insert taps and end caps
 # Rows in the macro channels are kept, so that the tag comparators and crossbar taps can sit at the pins.
 tapcell \

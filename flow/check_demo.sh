@@ -17,19 +17,22 @@ expect_failure() {
   if "$@" > "$demo_dir/$label.log" 2>&1; then
     echo "demo: $label passed, but it must fail"
     failures=$((failures + 1))
-  elif ! grep -q -- "$pattern" "$demo_dir/$label.log"; then
+  elif ! grep -q -E -- "$pattern" "$demo_dir/$label.log"; then
     echo "demo: $label failed without '$pattern'"
     failures=$((failures + 1))
   else
-    echo "demo: $label failed as expected: $(grep -m1 -- "$pattern" "$demo_dir/$label.log")"
+    echo "demo: $label failed as expected: $(grep -m1 -E -- "$pattern" "$demo_dir/$label.log")"
   fi
 }
 
 # Make the damaged databases
-DEMO_ODB=$placed DEMO_DIR=$demo_dir "${openroad[@]}" flow/check_demo.tcl > "$demo_dir/damage.log" 2>&1 || {
-  echo "demo: could not write the bad inputs, see $demo_dir/damage.log"
-  exit 1
-}
+for case in rotated_macro overlapping_macro open_supply wrong_edge strap_in_span; do
+  DEMO_ODB=$placed DEMO_DIR=$demo_dir DEMO_CASE=$case "${openroad[@]}" flow/check_demo.tcl > "$demo_dir/$case.damage.log" 2>&1 || {
+    echo "demo: could not write $case, see $demo_dir/$case.damage.log"
+    exit 1
+  }
+  echo "demo: wrote $case"
+done
 
 # Make the damaged constraints
 sed 's/\[get_ports ring_in\*\]/[get_ports ring_input*]/' constraints/hje_func.sdc > "$demo_dir/no_match.sdc"
@@ -38,7 +41,7 @@ grep -v 'set_output_delay.*ring_out' constraints/hje_func.sdc > "$demo_dir/uncon
 # Placed design check
 expect_failure placed_rotated_macro "orientation R90" \
   env CHECK_ODB="$demo_dir/rotated_macro.odb" "${openroad[@]}" flow/check_placed.tcl
-expect_failure placed_overlapping_macro "overlap" \
+expect_failure placed_overlapping_macro "FAIL macros .* overlap" \
   env CHECK_ODB="$demo_dir/overlapping_macro.odb" "${openroad[@]}" flow/check_placed.tcl
 expect_failure placed_open_supply "supply pins are unconnected" \
   env CHECK_ODB="$demo_dir/open_supply.odb" "${openroad[@]}" flow/check_placed.tcl

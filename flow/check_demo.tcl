@@ -1,19 +1,21 @@
 # Bad inputs for the placed checks
 
-set source_odb $::env(DEMO_ODB)
 set demo_dir $::env(DEMO_DIR)
+set demo_case $::env(DEMO_CASE)
 file mkdir $demo_dir
+read_db $::env(DEMO_ODB)
+set block [ord::get_db_block]
 
-# Write one damaged copy
+# Write the damaged copy that DEMO_CASE names
+# One case a session, because the database cannot be read again once it is destroyed.
 proc damage {name script} {
-  global source_odb demo_dir
-  read_db $source_odb
-  set block [ord::get_db_block]
-  uplevel #0 [list set block $block]
+  global demo_dir demo_case
+  if {$name ne $demo_case} {
+    return
+  }
   uplevel #0 $script
   write_db $demo_dir/$name.odb
   puts "demo: wrote $demo_dir/$name.odb"
-  odb::dbDatabase_destroy [ord::get_db]
 }
 
 proc first_macro {master} {

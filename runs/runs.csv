@@ -3,3 +3,6 @@ first_synthesis,1_synth,not run,not run,not run,not run,not run,7479,01_synthesi
 first_placement,3_2_detail_place,-112.5,-4712,not run,not run,not run,41093,02_first_placement.rst
 constraints_early,2_4_pdn,not judged,not judged,not judged,not run,not run,not read,03_constraints_early.rst
 setup_repair_trial,3_2_detail_place,-180.7,-17242,not run,not run,not run,41098,04_setup_repair_trial.rst
+channel_blockages,3_1_global_place,not read,-3883,not run,not run,not run,41647,05_channel_blockages.rst
+placement,3_2_detail_place,-60.0,-467,not run,not run,not run,41681,06_trial_route.rst
+trial_route,3_3_trial_route,-111.8,-4365,not run,1040,not run,41681,06_trial_route.rst

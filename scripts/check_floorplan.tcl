@@ -108,35 +108,6 @@ if {$crowded_cells} {
   fail "$crowded_cells cells lie in macro halos"
 }
 
-# Check the heap channel blockages
-# Each of the four channels between heap banks must carry a partial placement blockage.
-set heap_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-    lappend heap_boxes [$inst getBBox]
-  }
-}
-set channels 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$blockage getMaxDensity] >= 100} {
-    continue
-  }
-  set west 0
-  set east 0
-  foreach bank $heap_boxes {
-    if {[$bank yMin] <= [$box yMin] && [$bank yMax] >= [$box yMax]} {
-      incr west [expr {[$bank xMax] == [$box xMin]}]
-      incr east [expr {[$bank xMin] == [$box xMax]}]
-    }
-  }
-  incr channels [expr {$west && $east}]
-}
-puts "floorplan check: $channels heap channels carry a partial blockage"
-if {$channels != 4} {
-  fail "$channels of the 4 heap channels carry a partial blockage"
-}
-
 # Check pin edges
 # Each port must touch the die edge that the plan gives it.
 set planned_edges {
