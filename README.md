@@ -18,7 +18,7 @@ Figures come from the runs named, at the commit named. Timing figures so far are
 | Coverage | 90% of lines and branches | 737 of 737 lines, 256 of 256 branches | e294337, `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor, see `runs/mutants.rst`) | e294337, `signoff --only mutants` |
 | Placed instances | about 50,000 | 49,067 cells after synthesis, LANES = 4 | 9203e72, run synth-1 |
-| Setup at SS, `func`, derated | slack not negative | -111 ps, 7 endpoints (placement estimate) | 3b27939, run place-2 |
+| Setup at SS, `func`, derated | slack not negative | -60 ps, 104 endpoints (placement estimate) | run 06 in `runs/runs.csv`; its RTL commit was not recorded (8df6273 or d93fd66). Earlier: -111 ps in run place-2 at 3b27939 |
 | Hold at SS and FF, every mode | slack not negative | not measured, no clock tree yet | |
 | Transition | 75 ps signal, 45 ps clock | not measured after the tree | |
 | Skew per domain | at most 80 ps | not measured, no clock tree yet | |
@@ -62,5 +62,5 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 - Clock tree synthesis, routing, the GDS and the full sign-off run have not been done yet, so setup after the tree, hold, skew, transitions, clock layers, hold buffer area and IR drop are unmeasured.
 - Scan flip-flops are in place but the 16 chains are not yet stitched, and the scan shift simulation and the shift timing script with `scan_en` free (design review case S1) are not written.
-- Setup after detailed placement misses by 111 ps on the bucket candidate path (run place-2, `runs/bucket-timing.rst`), against the aim of 50 ps before the clock tree.
+- Setup after detailed placement misses by 60 ps (run 06), worst on the lane result clock gate enables and the bucket write path, against the aim of 50 ps before the clock tree. The trial global route overflows by 1,040 (run 06), mostly in the south band where the key pins, staging read data and bucket write data meet, so the floorplan needs a change there before detailed routing.
 - The target scripts in `scripts/targets/` have not yet run on this design, because it has no clock tree or routing. The four-state reset simulation (`tests/reset_x/run.sh`) passes and runs in CI.
