@@ -132,6 +132,7 @@ module hje_lane #(
 
   // Result queue
   logic               result_push;
+  logic               compare_done;
   logic               result_pop;
   logic [4:0]         new_tag;
   logic [63:0]        new_data;
@@ -478,9 +479,14 @@ module hje_lane #(
   assign new_tag = slot_tag[compare_slot];
   assign new_data = {slot_row_id[compare_slot], build_row_id};
 
+  // Open the queue gates on every last segment, matched or not, to keep the
+  // compare result off the gate enables. No last segment can arrive while the
+  // waiting place is full, so a load without a push changes no valid result.
+  assign compare_done = compare_valid & compare_last;
+
   hje_clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (result_push | result_pop | rst),
+    .enable      (compare_done | result_pop | rst),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
@@ -521,7 +527,7 @@ module hje_lane #(
 
   // Keep the handshake off the data pins, because the ready comes late from the
   // reorder buffer. The second place takes every push and is read only when valid.
-  assign result_load = (result_pop | ~result_valid) & (waiting_valid | result_push);
+  assign result_load = (result_pop | ~result_valid) & (waiting_valid | compare_done);
 
   hje_clock_gate u_result_gate (
     .clk         (clk),
@@ -540,7 +546,7 @@ module hje_lane #(
 
   hje_clock_gate u_waiting_gate (
     .clk         (clk),
-    .enable      (result_push | rst),
+    .enable      (compare_done | rst),
     .test_enable (scan_en),
     .gated_clk   (waiting_clk)
   );
