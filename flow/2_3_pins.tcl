@@ -95,14 +95,37 @@ place_along east M6 $ring_top 2 $odd_out
 place_along west M4 $m4_end 2 [ports ring_rst_n]
 puts [format "pins: ring pins from %.1f um down to %.1f um on M4 and %.1f um on M6" $ring_top $m4_end $m6_end]
 
+# Find the key logic gap in the south band
+# It lies between the east edge of the staging macros and the west edge of the reorder macro, less the halo.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set gap_west 0.0
+set gap_east $die_width
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    fakeregfile_128x64 { set gap_west [expr {max($gap_west, [$box xMax] / double($dbu))}] }
+    fakeregfile_64x64 { set gap_east [expr {min($gap_east, [$box xMin] / double($dbu))}] }
+  }
+}
+set gap_west [expr {$gap_west + 2.0}]
+set gap_east [expr {$gap_east - 2.0}]
+
 # Key input and match output, south
-# The key pins end at the centre, where core_clk enters on M7 to start the trunk, and the match pins follow.
+# All of them face the key logic gap, three M5 tracks apart, so that no pin sits under a macro. core_clk
+# enters on M7 between the key and the match pins to start the trunk.
 set centre [expr {$die_width / 2}]
 set key_pins [ports s_key_tdata* s_key_tkeep* s_key_tuser* s_key_tlast s_key_tvalid s_key_tready]
-set key_start [expr {$centre - 1.0 - 4 * 0.048 * [llength $key_pins]}]
-place_along south M5 $key_start 4 $key_pins
-place_along south M7 $centre 1 [ports core_clk]
-place_along south M5 [expr {$centre + 1.0}] 4 [ports core_rst_n m_match_tready m_match_tvalid m_match_tdata*]
+set match_pins [ports core_rst_n m_match_tready m_match_tvalid m_match_tdata*]
+set south_width [expr {3 * 0.048 * ([llength $key_pins] + [llength $match_pins]) + 2.0}]
+if {$south_width > $gap_east - $gap_west} {
+  error [format "pins: the south pins need %.1f um, but the key logic gap is %.1f um" $south_width [expr {$gap_east - $gap_west}]]
+}
+set key_start [expr {($gap_west + $gap_east - $south_width) / 2}]
+set key_end [place_along south M5 $key_start 3 $key_pins]
+place_along south M7 [expr {$key_end + 0.5}] 1 [ports core_clk]
+place_along south M5 [expr {$key_end + 1.0}] 3 $match_pins
+puts [format "pins: south pins from %.1f to %.1f um in the gap from %.1f to %.1f um" $key_start \
+  [expr {$key_start + $south_width}] $gap_west $gap_east]
 
 # Registers, scan and clocks, north
 # ring_clk enters at the centre of the corridor and ctl_clk beside it, both on M7. The register pins lie west
