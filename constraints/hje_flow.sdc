@@ -5,3 +5,19 @@
 # shift hold behind them. Sign-off's shift mode holds it at 1.
 set ::flow_scan_free 1
 source constraints/hje_func.sdc
+
+# Scan links between the ring and the engine
+# With scan_en free, the chains' lockup links from ctl_clk into ring_clk are timed as paths between two clocks
+# of unrelated periods, which no functional path has. They run on one tester clock in shift, where the
+# project's shift timing script times them, so the flow leaves them out.
+set_false_path -from [get_clocks {core_clk ctl_clk}] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -to [get_clocks {core_clk ctl_clk}]
+
+# Lockup latches
+# A lockup link carries data only in shift, at the tester's 5 ns period, and runs from one domain's leaf to
+# another's. The flow keeps its hold check, for shift, and leaves out its setup at the functional period.
+# The latches exist only once the chains are stitched.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+  set_false_path -setup -through $lockup_outputs
+}

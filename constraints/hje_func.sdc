@@ -68,9 +68,11 @@ set_input_delay {*}$core_outside 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside 0 [get_ports scan_out*]
 
 # Reset ports
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$ctl_outside 0 [get_ports ctl_rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# A reset port has no budget, so its delay counts from the clock edge itself, not from the mean arrival,
+# which would take the tree's insertion delay out of the bound below.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ctl_clk 0 [get_ports ctl_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # Each reset port is asynchronous and enters a two-flop synchronizer in its own domain. Bound the wire to the
 # first stage by one period of that domain and drop its hold check.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]

@@ -46,8 +46,9 @@ set_timing_derate -late -net_delay 1.05
 # Derate the macros
 # The SRAM views are typical only, so each direction gets another 10%.
 set grade_macros [get_lib_cells -quiet {*/fakeram7_256x256 */fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}]
-if {[llength $grade_macros] != 4} {
-  error "hje_grade.tcl: found [llength $grade_macros] of the 4 macro views, so their derates cannot be set"
+# A session with several corners holds one set of views per corner.
+if {[llength $grade_macros] == 0 || [llength $grade_macros] % 4 != 0} {
+  error "hje_grade.tcl: found [llength $grade_macros] macro views, not 4 per corner, so their derates cannot be set"
 }
 set_timing_derate -early -cell_delay [expr {$grade_early - 0.10}] $grade_macros
 set_timing_derate -late -cell_delay -clock [expr {$grade_late_clock + 0.10}] $grade_macros

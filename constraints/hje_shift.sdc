@@ -9,8 +9,11 @@ set_clock_uncertainty -setup 150 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # Turn scan on
-# Shift runs with scan_en and test_mode high.
-set_case_analysis 1 [get_ports scan_en]
+if {![info exists ::flow_scan_free]} {
+  # Shift runs with scan_en high. The project's shift timing script leaves it free, so that OpenSTA passes the
+  # clock through the clock gates and times the registers behind them.
+  set_case_analysis 1 [get_ports scan_en]
+}
 # Shift runs with test_mode high, so each synchronized reset follows its port.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds every reset port high while it shifts.
