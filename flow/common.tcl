@@ -30,13 +30,51 @@ proc read_slow_views {} {
   }
 }
 
+# Read the slow and fast views as two corners
+# From the clock tree on, hold is repaired at the fast corner while setup is repaired at the slow one. The
+# grade's derates are the slow set at both, which for hold equals the fast set (early data, late clock).
+proc read_corner_views {} {
+  global platform_dir
+  suppress_message STA 1212
+  suppress_message PPL 70
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    # The platform's own lists name these versions. The fast corner also ships a newer SIMPLE file.
+    set libs {}
+    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      lappend libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_{L,R,SL}VT_${tag}_nldm_${version}.lib*]
+    }
+    if {[llength $libs] != 15} {
+      error "expected 15 $corner cell libraries, found [llength $libs]"
+    }
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+    }
+  }
+}
+
 # Load a stage's database with timing
-proc load_stage {name} {
+# With corners set to both, the slow and the fast views are read. A stage after the clock tree reads the
+# constraints with the tree built, so that port budgets count from its mean arrival.
+proc load_stage {name {corners slow} {tree 0}} {
   global flow_dir platform_dir
-  read_slow_views
+  if {$corners eq "both"} {
+    read_corner_views
+  } else {
+    read_slow_views
+  }
   read_db $flow_dir/$name.odb
   source $platform_dir/setRC.tcl
+  if {$tree} {
+    set ::clock_tree_built 1
+  }
   read_sdc constraints/hje_flow.sdc
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Save a stage's database

@@ -71,6 +71,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and their chains are added after synthesis, and scan_out is tied low in the RTL"
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from one clock domain to another holds its data for half a cycle in a lockup latch clocked by the domain it leaves"
+
 # Reset ports
 [[crossing]]
 scheme = "reset"

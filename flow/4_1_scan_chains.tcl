@@ -1,0 +1,249 @@
+# Scan chain stitching
+
+source flow/common.tcl
+read_slow_views
+read_db $flow_dir/3_2_detail_place.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set chain_count 16
+
+# Find the clock port behind a clock pin
+# Clock nets pass only through clock gates and buffers before the tree is built.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    switch -glob -- [$master getName] {
+      ICG* { set input CLK }
+      BUF* - HB* { set input A }
+      default { return "" }
+    }
+    set net [[[$driver getInst] findITerm $input] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Sort the scan flip-flops by clock domain
+# The core, control and ring domains follow one another, so a chain changes domain at most at two points.
+set domains {core_clk ctl_clk ring_clk}
+foreach domain $domains {
+  set flops($domain) {}
+}
+set total 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [clock_source [[$inst findITerm CLK] getNet]]
+  if {$domain ni $domains} {
+    error "scan: [$inst getName] is clocked from '$domain', which is no functional clock port"
+  }
+  lappend flops($domain) $inst
+  incr total
+}
+foreach domain $domains {
+  puts "scan: $domain [llength $flops($domain)] flip-flops"
+}
+
+# Order each domain along a serpentine
+# Vertical stripes of 8 um are walked south to north and north to south in turn, so neighbours in a chain
+# stand close together.
+set stripe [expr {8.0 * $dbu}]
+set order {}
+foreach domain $domains {
+  set keyed {}
+  foreach inst $flops($domain) {
+    lassign [$inst getLocation] x y
+    set column [expr {int($x / $stripe)}]
+    set along [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $along $inst]
+  }
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order [lindex $entry 2]
+  }
+}
+
+# Keep synchronizer first stages away from chain ends
+# Sign-off's crossing check fails a chain that ends on a synchronizer's first stage.
+proc is_first_stage {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  return [regexp {^u_(core|ctl|ring)_sync[./]stage\[0\]} $name]
+}
+set first_stages 0
+foreach inst $order {
+  if {[is_first_stage $inst]} {
+    incr first_stages
+  }
+}
+if {$first_stages != 3} {
+  error "scan: found $first_stages synchronizer first stages, expected 3"
+}
+
+# Cut the order into chains of equal length
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [expr {($chain + 1) * $total / $chain_count}]
+  set members [lrange $order $start [expr {$end - 1}]]
+  if {[is_first_stage [lindex $members end]]} {
+    set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+  }
+  lappend chains $members
+  set start $end
+}
+
+# Find a pin's net, making one if the pin is open
+proc pin_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Place a new cell beside an existing one
+# Detailed placement legalizes it afterwards.
+proc place_beside {inst location} {
+  lassign $location x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Place a new cell at the nearest core point to a port
+proc place_at_port {inst bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  place_beside $inst [list $x $y]
+}
+
+# Remove a port's old driver cone
+# The RTL ties scan_out low, so each port starts with a tie cell and possibly a port buffer.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] && ![string match TIE* $master]} {
+      error "scan: a $master drives the old scan_out net [$net getName]"
+    }
+    set upstream "NULL"
+    if {[string match BUF* $master]} {
+      set upstream [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set latch [$db findMaster DLLx1_ASAP7_75t_R]
+set lockups 0
+set report [open $flow_dir/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+
+  # Buffer scan_in into the chain
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    error "scan: no port for chain $chain"
+  }
+  set in_net [$in_port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $in_net
+  }
+  set in_buffer [odb::dbInst_create $block $buffer scan_in_buffer_$chain]
+  [$in_buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block scan_in_net_$chain]
+  [$in_buffer findITerm Y] connect $previous
+  place_at_port $in_buffer $in_port
+  puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $members]"
+
+  # Link each flip-flop's SI to the previous QN
+  # A lockup latch, clocked by the previous flip-flop's clock, holds data for half a cycle where the chain
+  # crosses into another domain.
+  set previous_clock ""
+  set previous_inst ""
+  foreach inst $members {
+    set clock_net [[$inst findITerm CLK] getNet]
+    set domain [clock_source $clock_net]
+    if {$previous_clock ne "" && $domain ne $previous_clock} {
+      set lockup [odb::dbInst_create $block $latch scan_lockup_$lockups]
+      [$lockup findITerm D] connect $previous
+      [$lockup findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block scan_lockup_net_$lockups]
+      [$lockup findITerm Q] connect $previous
+      place_beside $lockup [$previous_inst getLocation]
+      puts $report "lockup [$lockup getName] $previous_clock $domain"
+      incr lockups
+    }
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [pin_net [$inst findITerm QN] [$inst getName]_qn]
+    set previous_clock $domain
+    set previous_inst $inst
+    puts $report "flop [$inst getName] $domain"
+  }
+
+  # Buffer the chain out to scan_out
+  set old_net [$out_port getNet]
+  if {$old_net ne "NULL"} {
+    $out_port disconnect
+    remove_dead_drivers $old_net
+  }
+  set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  $out_port connect $out_net
+  set out_buffer [odb::dbInst_create $block $buffer scan_out_buffer_$chain]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm Y] connect $out_net
+  place_at_port $out_buffer $out_port
+}
+close $report
+
+# Report chain lengths
+set lengths {}
+foreach members $chains {
+  lappend lengths [llength $members]
+}
+puts "scan: $chain_count chains, lengths $lengths, $lockups lockup latches"
+
+# Legalize the new cells
+global_connect
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+detailed_placement
+check_placement -verbose
+
+save_stage 4_1_scan_chains
