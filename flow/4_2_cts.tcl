@@ -1,0 +1,235 @@
+# Clock trees
+
+source flow/common.tcl
+load_stage 4_1_scan_chains both
+set db [ord::get_db]
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Detach the macro clock pins
+# The tree builder would put all 21 macros on one macro tree of its own, clocked far from the registers. They
+# are hung on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name {clk rclk wclk} {
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      error "cts: [$inst getName]/$pin_name has no clock"
+    }
+    lappend macro_clocks [list $inst $pin_name [$net getName]]
+    $pin disconnect
+  }
+}
+puts "cts: detached [llength $macro_clocks] macro clock pins"
+
+source flow/clock_balance.tcl
+
+# Build the trees
+# LVT buffers keep the tree in the flip-flops' flavor. Clusters of 20 sinks within 30 um keep leaf slew under
+# the grade's 45 ps at SS.
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -balance_levels \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
+  -repair_clock_nets
+
+# Hang each macro on the tree beside the clock gates
+# Nearly every register sits behind a clock gate, so the latest ungated point of the core tree is a gate's
+# clock input. Each macro takes its clock from the nearest core clock gate's input net through a buffer of
+# its own next to the macro pin. That puts the macro about a gate and a leaf level ahead of the registers,
+# which gives the SRAM read path time, and keeps the macro's wire off the tree.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    lappend gates [list $inst $clock_net [clock_port $clock_net]]
+  }
+}
+puts "cts: [llength $gates] clock gates"
+
+set macro_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set tapped 0
+foreach entry $macro_clocks {
+  lassign $entry inst pin_name old_net
+  set pin [$inst findITerm $pin_name]
+  set port [clock_port [$block findNet $old_net]]
+  lassign [$pin getAvgXY] found px py
+  set best ""
+  set best_distance 0
+  foreach gate $gates {
+    lassign $gate gate_inst gate_net gate_port
+    if {$gate_port ne $port} {
+      continue
+    }
+    lassign [$gate_inst getLocation] gx gy
+    set distance [expr {abs($gx - $px) + abs($gy - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $gate_net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no clock gate on $port for [$inst getName]/$pin_name"
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$tapped]
+  set buffered [odb::dbNet_create $block macro_clock_net_$tapped]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffered
+  $pin connect $buffered
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  incr tapped
+  puts [format "cts: %s/%s on %s through %s, gate %.1f um away" [$inst getName] $pin_name [$best getName] \
+    [$buffer getName] [expr {$best_distance / 1000.0}]]
+}
+detailed_placement
+
+# Propagate the clocks
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance the gated branches
+# The tree builder balances the branches behind the clock gates only coarsely, and left about 240 ps between
+# the registers' mean arrivals under different gates. Delay buffers ahead of each early gate, and ahead of
+# each ungated register, bring every gate's registers to the latest gate's mean. Each macro is set 50 ps
+# ahead of that at SS (about 30 ps at FF). The control tree is brought to the core mean, since paths
+# between the two clocks are timed, and so is the ring tree, since shift runs all three on one tester
+# clock. Three passes take up the rounding of the first.
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set delay_step 18.0
+set macro_lead 50.0
+set delay_count 0
+set ctl_net [[$block findBTerm ctl_clk] getNet]
+set ring_net [[$block findBTerm ring_clk] getNet]
+for {set pass 0} {$pass < 3} {incr pass} {
+  lassign [gate_latencies core_clk] core_mean gates ungated
+  set target [tcl::mathfunc::max {*}[dict values $gates]]
+  puts [format "cts: pass %d, core mean %.1f ps, gate means %.1f to %.1f ps over %d gates" $pass $core_mean \
+    [tcl::mathfunc::min {*}[dict values $gates]] $target [dict size $gates]]
+  set added 0
+  dict for {gate mean} $gates {
+    set count [expr {int(($target - $mean) / $delay_step + 0.3)}]
+    if {$count <= 0} {
+      continue
+    }
+    if {$gate eq "ungated"} {
+      foreach iterm $ungated {
+        insert_delay $iterm $count [incr delay_count]
+        incr added $count
+      }
+    } else {
+      insert_delay [[$block findInst $gate] findITerm CLK] $count [incr delay_count]
+      incr added $count
+    }
+  }
+  for {set index 0} {$index < $tapped} {incr index} {
+    set buffer [$block findInst macro_clock_buffer_$index]
+    set latency [load_latency macro_clock_net_$index core_clk]
+    set count [expr {int(($target - $macro_lead - $latency) / $delay_step + 0.3)}]
+    if {$count > 0} {
+      insert_delay [$buffer findITerm A] $count [incr delay_count]
+      incr added $count
+    }
+  }
+  set ctl_mean [mean_clock_arrival ctl_clk slow]
+  set count [expr {int(($target - $ctl_mean) / $delay_step + 0.3)}]
+  if {$count > 0} {
+    insert_delay_after $ctl_net $count [incr delay_count]
+    incr added $count
+  }
+  set ring_mean [mean_clock_arrival ring_clk slow]
+  set count [expr {int(($target - $ring_mean) / $delay_step + 0.3)}]
+  if {$count > 0} {
+    insert_delay_after $ring_net $count [incr delay_count]
+    incr added $count
+  }
+  puts [format "cts: pass %d, ctl mean %.1f ps, ring mean %.1f ps, %d delay buffers added" $pass $ctl_mean \
+    $ring_mean $added]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Report the spread of register arrivals
+foreach clock {core_clk ctl_clk ring_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach corner {slow fast} {
+    set values {}
+    dict for {pin corners} $pins {
+      lappend values [expr {[dict get $corners $corner] * 1e12}]
+    }
+    set values [lsort -real $values]
+    set count [llength $values]
+    puts [format "cts: %s at %s, %d registers, min %.1f, 5%% %.1f, median %.1f, 95%% %.1f, max %.1f ps" $clock $corner \
+      $count [lindex $values 0] [lindex $values [expr {$count / 20}]] [lindex $values [expr {$count / 2}]] \
+      [lindex $values [expr {$count * 19 / 20}]] [lindex $values end]]
+  }
+}
+foreach clock {core_clk ctl_clk ring_clk} {
+  foreach corner {slow fast} {
+    puts [format "cts: %s mean arrival at %s %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Time with the tree built
+# The constraints are read again so that the port budgets count from the built tree's mean arrival.
+read_sdc constraints/hje_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+foreach clock {core_clk ctl_clk ring_clk} {
+  foreach corner {slow fast} {
+    puts [format "cts: %s mean arrival at %s %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+
+# Connect the new cells' supplies
+global_connect
+
+save_stage 4_2_cts

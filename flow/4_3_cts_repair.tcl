@@ -1,0 +1,37 @@
+# Timing repair after the clock tree
+
+source flow/common.tcl
+load_stage 4_2_cts both 1
+set_routing_layers -signal M2-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+estimate_parasitics -placement
+
+# Repair setup, then hold
+# Setup is repaired at the slow corner and hold at the fast one, over the 10 ps hold uncertainty. With scan_en
+# free, about 15,000 scan links miss hold at FF, so hold repair can reach its buffer limit (RSZ-0060). The
+# buffers it has placed by then stay, and what is left is reported below.
+repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 200
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 20} message]} {
+  puts "cts: hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_worst_slack -min
+foreach clock {core_clk ctl_clk ring_clk} {
+  puts "worst path to $clock"
+  report_checks -path_delay max -to [all_registers -clock $clock -data_pins] -format full_clock_expanded -digits 1
+}
+report_checks -path_delay min -corner fast -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_flavors cts
+
+# Connect the new cells' supplies
+global_connect
+
+save_stage 4_3_cts_repair
