@@ -13,6 +13,7 @@ STAGE_COMMON := flow/common.tcl flow/run_stage.sh
 TIMED_COMMON := $(STAGE_COMMON) $(CONSTRAINTS)
 
 .PHONY: all synth scan floorplan pins pdn global-place detail-place place trial-route \
+	scan-chains clock-tree cts global-route detail-route fill gds layout views signoff \
 	check-placed check-floorplan check-demo ci-flow ci clean-flow
 
 all: trial-route check-placed check-floorplan
@@ -55,6 +56,52 @@ place: detail-place
 trial-route: detail-place
 	$(STAGE) 3_3_trial_route $(FLOW_DIR)/3_3_trial_route.odb $(FLOW_DIR)/3_2_detail_place.key flow/3_3_trial_route.tcl $(TIMED_COMMON) \
 	  -- $(OPENROAD) flow/3_3_trial_route.tcl
+
+# Scan chains and clock trees
+scan-chains: detail-place
+	$(STAGE) 4_1_scan_chains $(FLOW_DIR)/4_1_scan_chains.odb $(FLOW_DIR)/3_2_detail_place.key flow/4_1_scan_chains.tcl $(STAGE_COMMON) \
+	  -- $(OPENROAD) flow/4_1_scan_chains.tcl
+
+clock-tree: scan-chains
+	$(STAGE) 4_2_cts $(FLOW_DIR)/4_2_cts.odb $(FLOW_DIR)/4_1_scan_chains.key flow/4_2_cts.tcl flow/clock_balance.tcl \
+	  $(TIMED_COMMON) -- $(OPENROAD) flow/4_2_cts.tcl
+
+cts: clock-tree
+	$(STAGE) 4_3_cts_repair $(FLOW_DIR)/4_3_cts_repair.odb $(FLOW_DIR)/4_2_cts.key flow/4_3_cts_repair.tcl $(TIMED_COMMON) \
+	  -- $(OPENROAD) flow/4_3_cts_repair.tcl
+
+# Routing, fill and GDS
+global-route: cts
+	$(STAGE) 5_1_global_route $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/4_3_cts_repair.key flow/5_1_global_route.tcl $(TIMED_COMMON) \
+	  -- $(OPENROAD) flow/5_1_global_route.tcl
+
+detail-route: global-route
+	$(STAGE) 5_2_detail_route $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_DIR)/5_1_global_route.key flow/5_2_detail_route.tcl $(TIMED_COMMON) \
+	  -- $(OPENROAD) flow/5_2_detail_route.tcl
+
+fill: detail-route
+	$(STAGE) 6_final $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/5_2_detail_route.key flow/5_3_fill.tcl $(TIMED_COMMON) \
+	  -- $(OPENROAD) flow/5_3_fill.tcl
+
+gds: fill
+	$(STAGE) 6_gds $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.key flow/6_gds.sh flow/config.mk $(STAGE_COMMON) \
+	  -- flow/6_gds.sh
+
+layout: gds
+
+# Hand-off views
+views: gds
+	flow/views.sh
+
+# Sign-off of the routed block
+# The command, the project's own target scripts and the scan shift simulation all run, and the target fails
+# at the end if any of them failed.
+signoff: gds
+	status=0; \
+	signoff run signoff/hje.toml -j 8 --out build/signoff/hje || status=1; \
+	bash scripts/targets/run_all.sh $(FLOW_DIR)/6_final.odb || status=1; \
+	bash tests/scan_shift/run.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/scan_chains.txt || status=1; \
+	exit $$status
 
 # Checks of the placed design
 # CHECK_STAGE names the database; CI checks the global placement.

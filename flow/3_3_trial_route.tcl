@@ -4,9 +4,12 @@ source flow/common.tcl
 load_stage 3_2_detail_place
 
 # Routing layers
-# The stock adjustment of 0.25 on every layer reserves room for detailed routing, as the final route will.
+# The adjustments are those of the global route stage, which explains them.
 set_routing_layers -signal M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+foreach layer {M2 M4 M6} {
+  set_global_routing_layer_adjustment $layer 0.12
+}
 
 # Route
 # Overflow is allowed here, because the congestion map is what this stage is for. Five extra passes show where
