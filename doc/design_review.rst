@@ -1,14 +1,13 @@
 Design review
 =============
 
-The plan of the hash join engine was reviewed before design work by
-reviewers who had no part in it and were given only the requirements and
-the plan. They worked concrete cases through it and recomputed its
-budgets, and each finding below is a case that fails. Findings R1 to R14
-come from that review, and S1 to S5 were found afterwards, while the
-specification was written. The fixes are in the Hash join engine
-specification and the Hash join engine interface. Any later change to the architecture gets the same review
-and adds its rows here.
+The plan of the hash join engine went through a design review before
+design work, in which concrete cases were worked through it and its
+budgets recomputed. Each finding below is a case that fails. Findings R1
+to R14 come from that review, and S1 to S5 were found afterwards, while
+the specification was written. The fixes are in the Hash join engine
+specification and the Hash join engine interface. Any later change to the
+architecture gets the same review and adds its rows here.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +90,9 @@ and adds its rows here.
      - The flow's constraints leave ``scan_en`` free, so hold is repaired
        behind the gates.
      - Project shift timing script (see S1) and the project's scan shift
-       simulation through every chain
+       simulation through every chain. Open: after the tree the shift
+       hold still misses by 124 ps at SS and 93 ps at FF (run 08),
+       because the core's arrival spread exceeds a scan link's delay
    * - R8
      - A cut beside dispatch is crossed by heap write data, staging read
        data and beat 0 (768 wires) plus about 100 control wires, 85% of the
@@ -124,7 +125,8 @@ and adds its rows here.
      - medium
      - Every ring register lies within 40 ps of the ring's mean.
      - Project skew script per domain, after clock tree synthesis and
-       after routing
+       after routing. After the tree every ring register lies within
+       6.4 ps of the ring's mean at SS and 3.5 ps at FF (run 08)
    * - R12
      - A macro tap 50 ps early at FF is about 100 ps early at SS, over the
        80 ps skew. A macro on a port path would break the 30 ps port window,
@@ -164,12 +166,12 @@ and adds its rows here.
      - medium
      - None in sign-off, whose mode is fixed. Shift is timed separately
        with ``scan_en`` free.
-     - Project script that times shift with ``scan_en`` free on the final
-       extracted netlist at SS and FF. Open: the script is not written
-       yet, because the chains are not stitched, so shift hold behind the
-       gates is unchecked. Sign-off's timing notes state that it times
-       registers behind a gate whose test enable is held at 1, and this
-       is to be confirmed on the first routed design.
+     - Project script ``scripts/targets/shift_timing.tcl``, which times
+       shift with ``scan_en`` free at SS and FF and checks that the tester
+       clock reaches all 14,425 register clock pins, and fails on a
+       register with a late clock (``tests/targets_bad/run.sh``). Open:
+       shift hold misses by 124 ps at SS and 93 ps at FF after the tree
+       (run 08).
    * - S2
      - A table clear was not ordered against keys, so a build accepted
        before the clear could write its entry after the walk had passed

@@ -57,9 +57,11 @@ gives every pin's exact position.
      - Order
    * - South
      - ``s_key_*``, ``m_match_*``, ``core_clk``, ``core_rst_n``
-     - ``core_clk`` at the centre. The key pins lie behind the ingress
-       logic at the centre, and the match pins beside the reorder macro.
-       Bus bits run in index order.
+     - All in the gap between the staging macros and the reorder macro,
+       east of the centre, three M5 tracks apart, so that none lies under a
+       macro. The key pins come first from the west, then ``core_clk`` on
+       M7, then ``core_rst_n`` and the match pins. Bus bits run in index
+       order.
    * - North
      - ``s_axil_*``, ``ctl_clk``, ``ctl_rst_n``, ``ring_clk``,
        ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``

@@ -30,8 +30,8 @@ report_value "register clock pins" $registers
 report_figure "register clock pins reached by scan_clk" $clocked "all $registers" [expr {$clocked == $registers}]
 
 # Report the worst setup and hold paths
-report_checks -path_delay max -group_path_count 1 -digits 1
-report_checks -path_delay min -group_path_count 1 -digits 1
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 report_figure "shift setup slack at $corner" [format "%.1f ps" $setup] ">= 0" [expr {$setup >= 0}]

@@ -84,6 +84,15 @@ else
   missed=$((missed + 1))
 fi
 
+# Time shift on the same late register
+# Its scan input then changes before the late edge, which shift hold must show.
+if [ -f "$work/late_clock.odb" ]; then
+  expect_failure shift_timing "shift hold slack at SS" "late_clock_buffer" "$work/late_clock.odb" \
+    env TARGET_CORNER=SS $(openroad_check shift_timing)
+else
+  missed=$((missed + 1))
+fi
+
 # Route a trunk net on M3
 if make_bad tests/targets_bad/low_trunk.tcl "$work/low_trunk.odb"; then
   net=$(sed -n 's/^low_trunk: rerouted \([^ ]*\) on M3.*/\1/p' "$work/low_trunk.odb.log")
