@@ -25,7 +25,7 @@ Figures come from the runs named, at the commit named. Runs 07 and 08 are the fl
 | `ctl_clk` insertion against `core_clk` | within 30 ps | +14.0 ps at SS, +2.9 ps at FF | same |
 | Shift hold with `scan_en` free | slack not negative | -124 ps at SS, -93 ps at FF | 2782c63, run 08, `scripts/targets/shift_timing.tcl` |
 | Scan chains | 16, counts within 10% | 16 chains of 900 and 901, 2 lockup latches, none ending on a synchronizer | 2782c63, run 08, `scripts/targets/scan_chains.tcl` |
-| Scan shift simulation | every chain shifts | 16 of 16 on the stitched netlist of the first stitching run | stitching of `build/flow` at 1e5d9c0-era flow scripts, `tests/scan_shift/run.sh` |
+| Scan shift simulation | every chain shifts | 16 of 16 chains, on the netlist after the clock tree and hold repair (292 s in Icarus) | 2782c63, run 08, `tests/scan_shift/run.sh` |
 | SLVT share of cells | at most 28% | 4.6% after hold repair; 9.1% after synthesis | 2782c63, run 08 |
 | Hold buffer area | under 10% of cell area | 8.98% | 2782c63, run 08 |
 | Utilization | about 50% | 56.6% after hold repair | 2782c63, run 08 |
