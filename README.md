@@ -2,7 +2,7 @@
 
 The hash join engine is one of the eight string-key join engines of a columnar database accelerator. Build and probe keys of up to 256 bytes arrive on a 256-bit AXI4-Stream port, are normalized and hashed, and are stored in a bucket table of eight 256x64 SRAM banks and a key heap of eight 256x256 banks. Four compare lanes fetch candidate records through a bank-to-lane crossbar and compare them with the probe key segment by segment, and a reorder buffer returns the matching row ID pairs in probe order on a 64-bit AXI4-Stream port. Registers sit on AXI4-Lite at half the core clock, and a 544-bit ring segment of the accelerator's fabric passes through the block on its own clock. The block is hardened flat on ASAP7 with 21 SRAM macros, for 1.0 GHz at SS (0.63 V, 100 C) under a ten-year reliability grade.
 
-**Status: not signed off.** The design is placed with scan chains and clock trees, and routing is in progress. RTL is frozen at 2782c63. What is open is listed at the end.
+**Status: not signed off.** The design is placed with scan chains and clock trees, and routing is in progress. RTL is frozen at 2782c63, with the outline of 390.96 x 195.48 um (core); later RTL changes need a reason from a report, a review or a failing test. What is open is listed at the end.
 
 ![Placement of hje](runs/hje_place.png)
 
