@@ -6,3 +6,7 @@ setup_repair_trial,3_2_detail_place,-180.7,-17242,not run,not run,not run,41098,
 channel_blockages,3_1_global_place,not read,-3883,not run,not run,not run,41647,05_channel_blockages.rst
 placement,3_2_detail_place,-60.0,-467,not run,not run,not run,41681,06_trial_route.rst
 trial_route,3_3_trial_route,-111.8,-4365,not run,1040,not run,41681,06_trial_route.rst
+gap_pins_placement,3_2_detail_place,-91.0,-582,not run,not run,not run,41617,08_cts_repair.rst
+gap_pins_trial_route,3_3_trial_route,-117.5,-6222,not run,883,not run,41617,07_clock_tree.rst
+clock_tree,4_2_cts,-322.2,-26347,-145.5,not run,not run,not read,07_clock_tree.rst
+cts_repair,4_3_cts_repair,-77.5,-826,-119.3,not run,not run,43262,08_cts_repair.rst

@@ -1,12 +1,14 @@
 # Runs
 
-Each row is one run of the flow on the full design at the commit named. Timing is setup in the `func` mode at SS with the long-life grade's derates and ideal clocks (no tree yet), estimated from placement. "Hold", "Overflow" and "DRC" stay empty until a run reaches the clock tree, global route and detailed route.
+Each row is one run of the flow on the full design at the commit named. Timing is setup in the `func` mode at SS with the long-life grade's derates and ideal clocks (no tree yet), estimated from placement. "Hold", "Overflow" and "DRC" stay empty until a run reaches the clock tree, global route and detailed route. From place-B on, timing after the tree uses propagated clocks.
 
 | Run | Commit | Stage reached | WNS (ps) | TNS (ns) | Hold (ps) | Overflow | DRC | Cell area (um2) | Record |
 |---|---|---|---|---|---|---|---|---|---|
 | synth-1 | 9203e72 | synthesis | | | | | | 7,446 (49,067 cells) | |
 | place-1 | 9203e72 | global placement | -271 | -101.0 | | | | 41,005 design area, 54% | [bucket-timing](bucket-timing.rst) |
 | place-2 | 3b27939 | detailed placement | -111 | -0.85 | | | | 41,311 design area, 54% | [bucket-timing](bucket-timing.rst) |
+| place-B | 2782c63 | detailed placement | -91 | -0.58 | | 883 (trial route, 0.25 adjustment); 35 with 0.12 on M2, M4, M6 | | 41,617 design area, 54% | [clock tree](07_clock_tree.rst) |
+| cts-B | 2782c63 | clock tree and repair | -77 | -0.83 | -119 (FF, scan links) | | | 43,262 design area, 57% | [clock tree](07_clock_tree.rst), [repair](08_cts_repair.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
