@@ -2,7 +2,7 @@
 
 The hash join engine is one of the eight string-key join engines of a columnar database accelerator. Build and probe keys of up to 256 bytes arrive on a 256-bit AXI4-Stream port, are normalized and hashed, and are stored in a bucket table of eight 256x64 SRAM banks and a key heap of eight 256x256 banks. Four compare lanes fetch candidate records through a bank-to-lane crossbar and compare them with the probe key segment by segment, and a reorder buffer returns the matching row ID pairs in probe order on a 64-bit AXI4-Stream port. Registers sit on AXI4-Lite at half the core clock, and a 544-bit ring segment of the accelerator's fabric passes through the block on its own clock. The block is hardened flat on ASAP7 with 21 SRAM macros, for 1.0 GHz at SS (0.63 V, 100 C) under a ten-year reliability grade.
 
-**Status: not signed off.** The design is placed with scan chains and clock trees, and routing is in progress. RTL is frozen at 2782c63, with the outline of 390.96 x 195.48 um (core); later RTL changes need a reason from a report, a review or a failing test. What is open is listed at the end.
+**Status: not signed off.** The design is placed, with scan chains and clock trees, and globally routed. Detailed routing, the GDS and the full sign-off run have not been reached yet. RTL is frozen at 2782c63, with the outline of 390.96 x 195.48 um (core); later RTL changes need a reason from a report, a review or a failing test. What is open is listed at the end.
 
 ![Placement of hje](runs/hje_place.png)
 
@@ -33,7 +33,7 @@ Figures come from the runs named, at the commit named. Runs 07 and 08 are the fl
 | Transition | 75 ps signal, 45 ps clock | not measured on the routed design | |
 | Static IR drop per rail | at most 1.0% (block share of 2%) | not measured | |
 
-The picture shows placement run place-2: the heap row under the ring corridor, the lane logic below it, and the bucket, staging and reorder macros along the south edge. `runs/README.md` holds the table of runs.
+The picture shows run 08 after the clock tree and hold repair: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. `runs/README.md` holds the table of runs.
 
 ## Using the repository
 
@@ -45,6 +45,11 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 | `bash tests/run_bench.sh` | The twelve testbench runs in Verilator, with the reference model's own checks |
 | `make place` | Synthesis, scan flip-flops, floorplan, pins, power grid and placement, each stage saved in `build/flow` |
 | `make trial-route` | A trial global route of the placed design, for the congestion map |
+| `make cts` | Scan chain stitching, clock trees with their balance, and timing repair after the tree |
+| `make global-route`, `make detail-route`, `make gds` | Global route, detailed route, fill and the final database, and the GDS |
+| `make signoff` | Everything above to the GDS, then `signoff run`, the project's target scripts (`scripts/targets/run_all.sh`) and the scan shift simulation (`tests/scan_shift/run.sh`) |
+| `make views` | Hand-off views of the routed block: GDS, LEF, a Liberty model per corner (each written in its own session), netlist, SPEF and SDC, in `build/views` |
+| `bash tests/targets_bad/run.sh DB.odb` | Each target script run on a bad copy of a database, to show that it fails |
 
 Every stage reruns when the content of its inputs changes. `build/` is a work folder and can be a link to a cache folder.
 
@@ -65,7 +70,11 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 ## Open items
 
-- Clock tree synthesis, routing, the GDS and the full sign-off run have not been done yet, so setup after the tree, hold, skew, transitions, clock layers, hold buffer area and IR drop are unmeasured.
-- Scan flip-flops are in place but the 16 chains are not yet stitched, and the scan shift simulation and the shift timing script with `scan_en` free (design review case S1) are not written.
-- Setup after detailed placement misses by 60 ps (run 06), worst on the lane result clock gate enables and the bucket write path, against the aim of 50 ps before the clock tree. The trial global route overflows by 1,040 (run 06), mostly in the south band where the key pins, staging read data and bucket write data meet, so the floorplan needs a change there before detailed routing.
-- The target scripts in `scripts/targets/` have not yet run on this design, because it has no clock tree or routing. The four-state reset simulation (`tests/reset_x/run.sh`) passes and runs in CI.
+- Detailed routing, fill, the GDS, `make views` and the full `signoff run` have not been run to the end. Detailed routing of run 08's global route was started and stopped with the session; `make signoff` and `make views` are written but have not run.
+- Global route overflows by 1,283 on M6 and M7, the clock-only layers (run 09), most likely where the clock balance's delay buffer chains climb to the trunk layers. The flow reports overflow and goes on, against its own rule of no overflow before detailed routing.
+- `core_clk` skew is 175 ps at SS and 129 ps at FF against 80 ps (run 08), because the subtrees under the wide lane clock gates span the lane band. Splitting those gates cut it to 73 ps (run 07) but left the split gates' enables unbuffered across 200 um, so the split is out until the enables are buffered as trees.
+- Setup misses by 77 ps after the tree on placement parasitics and by 179 ps on routed parasitics (runs 08 and 09), led by clock gate enables, whose clock pins arrive a subtree ahead of their registers, and the bucket lookup path. Repair on routed parasitics did not finish a pass in 20 minutes and is left out.
+- Hold at FF misses by 119 ps with `scan_en` free, on scan links between gates of different arrival, and by 50 ps on the register inputs; shift hold misses by 124 ps at SS and 93 ps at FF. Hold buffers already take 8.98% of the cell area.
+- The placed design has 101,399 cells against the planned 50,000, mostly placement buffers and hold buffers.
+- IR drop, transitions after routing and the clock trunk layers are unmeasured. The clock trunk script fails on the unrouted database as it should.
+- The bad-input runs of the target scripts (`tests/targets_bad/run.sh`) were last run on the unrouted database of run 08, where 10 cases were shown and 3 were not: the clock skew case, because the base already fails skew; the clock trunk case, which needs a routed database; and the shift timing case, because its report then lacked the clock path that marks the late register.
