@@ -168,8 +168,10 @@ architecture gets the same review and adds its rows here.
        with ``scan_en`` free.
      - Project script ``scripts/targets/shift_timing.tcl``, which times
        shift with ``scan_en`` free at SS and FF and checks that the tester
-       clock reaches all 14,425 register clock pins, and fails on a
-       register with a late clock (``tests/targets_bad/run.sh``). Open:
+       clock reaches all 14,425 register clock pins. On a register given a
+       late clock (the bad input of ``tests/targets_bad/run.sh``) its
+       worst shift hold went from -124 ps to -292 ps through that
+       register. Open:
        shift hold misses by 124 ps at SS and 93 ps at FF after the tree
        (run 08).
    * - S2

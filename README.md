@@ -77,4 +77,4 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 - Hold at FF misses by 119 ps with `scan_en` free, on scan links between gates of different arrival, and by 50 ps on the register inputs; shift hold misses by 124 ps at SS and 93 ps at FF. Hold buffers already take 8.98% of the cell area.
 - The placed design has 101,399 cells against the planned 50,000, mostly placement buffers and hold buffers.
 - IR drop, transitions after routing and the clock trunk layers are unmeasured. The clock trunk script fails on the unrouted database as it should.
-- The bad-input runs of the target scripts (`tests/targets_bad/run.sh`) were last run on the unrouted database of run 08, where 10 cases were shown and 3 were not: the clock skew case, because the base already fails skew; the clock trunk case, which needs a routed database; and the shift timing case, because its report then lacked the clock path that marks the late register.
+- The bad-input runs of the target scripts (`tests/targets_bad/run.sh`) were last run on the unrouted database of run 08, where 10 cases were shown and 3 were not: the clock skew case, because the base already fails skew; the clock trunk case, which needs a routed database; and the shift timing case, because its report then lacked the clock path that marks the late register. With the clock path now in the report, the shift timing script was run again by hand on the same bad database: shift hold went from -124.1 ps (base) to -292.3 ps, with the worst path through the late register's `late_clock_buffer` cells.
