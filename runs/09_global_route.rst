@@ -35,3 +35,6 @@ without global routes (``EST-0005`` on the next estimate). ASAP7 has no antenna 
 
 Detailed routing was started with this overflow, against the flow's rule of no overflow, so that a routed
 database reaches sign-off in this pass. Its result is recorded with the detailed route.
+
+Detailed routing (``flow/5_2_detail_route.tcl``, 8 threads, 27 GB) was stopped with the session after 45
+minutes, still in its first pass: ``Completing 80% with 27935 violations``. No routed database was written.
