@@ -6,13 +6,15 @@ set_routing_layers -signal M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Route
-# The stock adjustment of 0.25 leaves room for the detailed router. On the horizontal layers M2, M4 and M6 it
-# is 0.12, because with 0.25 the staging read data overflowed them where it leaves the staging channels
-# (883 in the trial route), and with 0.12 the trial route left 35. Overflow is allowed so that the congestion
-# map is written, and the stage fails below if any is left. Each extra pass takes about 90 s at this size.
+# The stock adjustment of 0.25 leaves room for the detailed router. On the horizontal layers M2 and M4 it is 0.12,
+# because with 0.25 the staging read data overflowed them where it leaves the staging channels (883 in the
+# trial route), and with 0.12 the trial route left 35. On M6 and M7 it is 0.05: the clock nets above the leaf
+# buffers may use only those two layers, and with 0.12 and 0.25 their layer assignment left 631 and 646
+# overflowing cells there (run 09); with 0.05 it left none (run 10). Overflow is allowed so that the congestion
+# map is written, and the stage reports any that is left. Each extra pass takes about 90 s at this size.
 set_global_routing_layer_adjustment M2-M7 0.25
-foreach layer {M2 M4 M6} {
-  set_global_routing_layer_adjustment $layer 0.12
+foreach {layer adjustment} {M2 0.12 M4 0.12 M6 0.05 M7 0.05} {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
 

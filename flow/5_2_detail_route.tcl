@@ -8,12 +8,14 @@ if {![grt::have_routes]} {
 }
 
 # Route
-# The seed and thread count are fixed, so that a run repeats exactly.
+# The seed and thread count are fixed, so that a run repeats exactly. At about 100,000 cells the first pass
+# took 43 minutes and 35 GB on 8 threads (run 09), so the passes are bounded at 20, and the violations that
+# are left then are written to the report and listed.
 set_thread_count 8
 detailed_route \
   -output_drc $flow_dir/5_2_route_drc.rpt \
-  -output_maze $flow_dir/5_2_maze.log \
   -or_seed 42 \
+  -droute_end_iter 20 \
   -drc_report_iter_step 5 \
   -verbose 1
 
@@ -24,8 +26,14 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route -output_drc $flow_dir/5_2_route_drc.rpt -or_seed 42 -verbose 1
 }
 check_antennas -report_file $flow_dir/5_2_antennas.log
+
+# Save, then judge
+# The database is written before the checks, so that a route that ends with opens is still there to read.
+save_stage 5_2_detail_route
+set channel [open $flow_dir/5_2_route_drc.rpt]
+set violations [regexp -all {violation type:} [read $channel]]
+close $channel
+puts "drt: $violations violations left in $flow_dir/5_2_route_drc.rpt"
 if {![design_is_routed]} {
   error "drt: some nets are not routed"
 }
-
-save_stage 5_2_detail_route

@@ -2,11 +2,18 @@
 include = "signoff/hje.limits.toml"
 design = "design.json"
 patience = 4
+# core_clk and ctl_clk come from one PLL with aligned rising edges, and the paths between them are timed
+# (specification, section Clocks).
+related_clocks = [["core_clk", "ctl_clk"]]
+
+# The flow's build folder, which make takes as FLOW_DIR (signoff run ... -D flow=FOLDER)
+[vars]
+flow = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # Modes
 [[mode]]
@@ -77,12 +84,37 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain that passes from one clock domain to another holds its data for half a cycle in a lockup latch clocked by the domain it leaves"
 
+# Register slave ports that carry nothing
+# Every access is answered OKAY (Hash join engine interface, section Register slave), so both response codes
+# are constant.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register access is answered OKAY, so the response codes are tied to 00"
+
+# Registers are 32-bit words with at most 12 bits of content, written by the two low byte strobes.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+  "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+  "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word-addressed and hold at most 12 bits, written by the two low byte strobes, so the byte offset, the upper data bits and their strobes are not read"
+
 # Reset ports
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ctl_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset port is synchronized by two flip-flops in its own domain and then acts synchronously"
+
+# The last flip-flop of a chain drives its scan_out port directly. In function that port carries nothing, but the
+# func constraints time it against core_clk, so a chain that ends in the ring shows a ring-to-core crossing.
+[[crossing]]
+scheme = "other"
+from = ["u_ring.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a scan chain's last flip-flop drives scan_out, which carries nothing in function and is read only in shift"
 
 [power]
 workload = "test=workload"
