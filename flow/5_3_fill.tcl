@@ -4,8 +4,10 @@ source flow/common.tcl
 load_stage 5_2_detail_route both 1
 
 # Fill the rows
-# Only plain fillers go in after routing, because decap cells can break spacing to the routed wires.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Only plain fillers go in after routing, because decap cells can break spacing to the routed wires. The placer
+# matches a filler's threshold implant to its neighbours', so each of the three flavours is offered.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 check_placement
 global_connect
 

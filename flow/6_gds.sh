@@ -9,7 +9,7 @@ results=$work/results/asap7/hje/base
 
 # Start from a clean work folder
 rm -rf "$work"
-mkdir -p "$results"
+mkdir -p "$results" "$work/logs/asap7/hje/base" "$work/reports/asap7/hje/base" "$work/objects/asap7/hje/base"
 cp "$flow_dir/6_final.def" "$results/6_final.def"
 
 # Merge the cells' layouts into the routed design
