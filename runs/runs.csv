@@ -11,3 +11,4 @@ gap_pins_trial_route,3_3_trial_route,-117.5,-6222,not run,883,not run,41617,07_c
 clock_tree,4_2_cts,-322.2,-26347,-145.5,not run,not run,not read,07_clock_tree.rst
 cts_repair,4_3_cts_repair,-77.5,-826,-119.3,not run,not run,43262,08_cts_repair.rst
 global_route,5_1_global_route,-179.1,-32121,not read,1283,not run,not read,09_global_route.rst
+global_route_layers,5_1_global_route,-208.4,-23377,-153.3,0,not run,not read,10_global_route_layers.rst

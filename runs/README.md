@@ -9,6 +9,7 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | place-2 | 3b27939 | detailed placement | -111 | -0.85 | | | | 41,311 design area, 54% | [bucket-timing](bucket-timing.rst) |
 | place-B | 2782c63 | detailed placement | -91 | -0.58 | | 883 (trial route, 0.25 adjustment); 35 with 0.12 on M2, M4, M6 | | 41,617 design area, 54% | [clock tree](07_clock_tree.rst) |
 | cts-B | 2782c63 | clock tree and repair | -77 | -0.83 | -119 (FF, scan links) | | | 43,262 design area, 57% | [clock tree](07_clock_tree.rst), [repair](08_cts_repair.rst) |
+| grt-B | 2782c63 | global route (flow at 3a19093) | -208 | -23.4 | -153 (FF) | 0 (0.05 on M6 and M7) | | | [global route](10_global_route_layers.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
