@@ -13,7 +13,7 @@ STAGE_COMMON := flow/common.tcl flow/run_stage.sh
 TIMED_COMMON := $(STAGE_COMMON) $(CONSTRAINTS)
 
 .PHONY: all synth scan floorplan pins pdn global-place detail-place place trial-route \
-	scan-chains clock-tree cts global-route detail-route fill gds layout views signoff \
+	scan-chains clock-tree cts global-route detail-route eco fill gds layout views signoff \
 	check-placed check-floorplan check-demo ci-flow ci clean-flow
 
 all: trial-route check-placed check-floorplan
@@ -79,6 +79,11 @@ detail-route: global-route
 	$(STAGE) 5_2_detail_route $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_DIR)/5_1_global_route.key flow/5_2_detail_route.tcl $(TIMED_COMMON) \
 	  -- $(OPENROAD) flow/5_2_detail_route.tcl
 
+# Repair on the routed design, not yet part of the path to the GDS
+eco: detail-route
+	$(STAGE) 5_3_eco $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_2_detail_route.key flow/5_3_eco.tcl $(TIMED_COMMON) \
+	  -- $(OPENROAD) flow/5_3_eco.tcl
+
 fill: detail-route
 	$(STAGE) 6_final $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/5_2_detail_route.key flow/5_3_fill.tcl $(TIMED_COMMON) \
 	  -- $(OPENROAD) flow/5_3_fill.tcl
@@ -98,7 +103,7 @@ views: gds
 # at the end if any of them failed.
 signoff: gds
 	status=0; \
-	signoff run signoff/hje.toml -j 8 --out build/signoff/hje || status=1; \
+	signoff run signoff/hje.toml -D flow=$(FLOW_DIR) -j 8 --out build/signoff/hje || status=1; \
 	bash scripts/targets/run_all.sh $(FLOW_DIR)/6_final.odb || status=1; \
 	bash tests/scan_shift/run.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/scan_chains.txt || status=1; \
 	exit $$status
