@@ -48,7 +48,8 @@ global-place: pdn
 	  -- $(OPENROAD) flow/3_1_global_place.tcl
 
 detail-place: global-place
-	$(STAGE) 3_2_detail_place $(FLOW_DIR)/3_2_detail_place.odb $(FLOW_DIR)/3_1_global_place.key flow/3_2_detail_place.tcl $(TIMED_COMMON) \
+	$(STAGE) 3_2_detail_place $(FLOW_DIR)/3_2_detail_place.odb $(FLOW_DIR)/3_1_global_place.key flow/3_2_detail_place.tcl flow/gate_split.tcl \
+	  $(TIMED_COMMON) \
 	  -- $(OPENROAD) flow/3_2_detail_place.tcl
 
 place: detail-place

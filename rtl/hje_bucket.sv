@@ -55,7 +55,7 @@ module hje_bucket (
   logic [255:0] lookup_beat0;
   logic [6:0]   lookup_stage_base;
   logic [3:0]   lookup_segments;
-  logic         lookup_forward;
+  logic [7:0]   lookup_forward;
   logic [7:0]   lookup_select;
   logic         lookup_room_with;
   logic         lookup_room_without;
@@ -148,7 +148,7 @@ module hje_bucket (
     lookup_beat0 <= key_beat0;
     lookup_stage_base <= key_stage_base;
     lookup_segments <= key_segments;
-    lookup_forward <= same_bank;
+    lookup_forward <= {8{same_bank}} & (8'b1 << key_bank);
     lookup_select <= 8'b1 << key_bank;
     lookup_room_with <= ({1'b0, heap_used} + {9'b0, lookup_segments} + {9'b0, key_segments}) <= 13'd2048;
     lookup_room_without <= ({1'b0, heap_used} + {9'b0, key_segments}) <= 13'd2048;
@@ -185,7 +185,8 @@ module hje_bucket (
     );
 
     // Take the read bucket, or the claim written in the cycle before
-    assign local_word = lookup_forward ? claimed_word : bank_data[b];
+    // Each bank has its own copy of the forward select, so that no one register drives all 512 read data muxes.
+    assign local_word = lookup_forward[b] ? claimed_word : bank_data[b];
 
     // Claim the first free entry when the heap has room for the record
     assign local_store = room & ~(local_word[31] & local_word[63]);
@@ -217,7 +218,7 @@ module hje_bucket (
       new_word = new_word | ({64{lookup_select[b]}} & bank_new_word[b]);
       candidate = candidate | bank_candidate[b];
     end
-    if (lookup_forward) begin
+    if (|lookup_forward) begin
       word = claimed_word;
     end
     if (!phase) begin

@@ -47,6 +47,7 @@ module hje_control (
   logic       clear_seen;
   logic       pending;
   logic       clear_pending;
+  logic       clear_window;
   logic       apply;
   logic       probe_event;
   logic [4:0] events;
@@ -142,13 +143,18 @@ module hje_control (
   assign probe_event = key_event & phase;
   assign events = {overflow_event, drop_event, match_event, probe_event, build_event};
 
+  // Open the counter gates for the whole drain of a clear
+  // A clear starts only once the pipeline is empty, and that test is too deep to reach a gate enable in time.
+  // The gates open for every cycle in which a clear may start, and the registers choose for themselves.
+  assign clear_window = (state == DRAIN) & clear_pending;
+
   for (genvar c = 0; c < 5; c++) begin : g_counter
     logic        counter_clk;
     logic [31:0] value;
 
     hje_clock_gate u_counter_gate (
       .clk         (clk),
-      .enable      (events[c] | clear_start | rst),
+      .enable      (events[c] | clear_window | rst),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
@@ -156,7 +162,7 @@ module hje_control (
     always_ff @(posedge counter_clk) begin
       if (rst | clear_start) begin
         value <= '0;
-      end else begin
+      end else if (events[c]) begin
         value <= value + 32'd1;
       end
     end
@@ -173,7 +179,7 @@ module hje_control (
   // Sticky overflow
   hje_clock_gate u_overflow_gate (
     .clk         (clk),
-    .enable      (overflow_event | clear_start | rst),
+    .enable      (overflow_event | clear_window | rst),
     .test_enable (scan_en),
     .gated_clk   (overflow_clk)
   );
@@ -181,7 +187,7 @@ module hje_control (
   always_ff @(posedge overflow_clk) begin
     if (rst | clear_start) begin
       status_overflow <= 1'b0;
-    end else begin
+    end else if (overflow_event) begin
       status_overflow <= 1'b1;
     end
   end
