@@ -1,0 +1,102 @@
+Placement timing and the clock gate split
+=========================================
+
+Run B's placement (RTL at 2782c63) ended at -91 ps with ideal clocks. Its log shows why: setup repair reached
++0.9 ps, and the slew repair that followed put 828 buffers on 436 nets and gave 92 ps back. The detailed
+placement stage now repairs slew first and setup second (873e13c).
+
+Run C: slew first, and a forward select per bucket bank
+-------------------------------------------------------
+
+Run C is ``build/flowC``, from synthesis, with the stage order changed and one RTL change in ``hje_bucket``.
+The worst path of run 09 started at ``u_bucket.lookup_forward``, one register that selected between the
+claimed word and the read data in all eight banks, 512 multiplexers behind six buffers (about 250 ps). Each
+bank now has its own copy of the select, set only for the bank that the key reads, so that Yosys keeps the
+eight registers apart. The bench passed 12 of 12 on it.
+
+.. code-block:: text
+
+   final |       9 |      14 |        5 |      0 |     1 |    -0.0% |    1.167 | ... | u_bucket.probe_candidate\[1\]$_DFF_P_/D
+   Design area 41238 um^2 54% utilization.
+   tns max -230.70
+   wns max -68.31
+
+Setup repair reached +1.2 ps, and legalization took it to -68 ps. The failing endpoints after legalization:
+
+.. code-block:: text
+
+   u_control.g_counter[3].u_counter_gate.u_icg/ENA   -68.31
+   u_control.g_counter[0].u_counter_gate.u_icg/ENA   -53.20
+   u_build.heap_write_data[84]$_DFFE_PP_/D           -27.74
+   u_control.g_counter[2].u_counter_gate.u_icg/ENA   -25.67
+   u_control.g_counter[4].u_counter_gate.u_icg/ENA   -22.70
+   u_control.u_overflow_gate.u_icg/ENA               -22.70
+   u_control.g_counter[1].u_counter_gate.u_icg/ENA    -6.52
+   u_bucket.claimed_word[8]$_DFF_P_/D                 -2.11
+   u_hash.fold_word[10]$_DFF_P_/D                     -1.59
+   u_bucket.probe_candidate[1]$_DFF_P_/D              -0.16
+
+The bucket path is met. The counter gates lead, because their enables held ``clear_start``, which tests that
+the whole pipeline is empty (an AND over every lane slot's valid bit), and a gate enable has the gate's 68 ps
+setup and, after the tree, a clock a subtree early. The counter gates and the sticky overflow gate now open
+for every cycle of a clear's drain (``clear_window``, from the state and the pending toggles, both registers),
+and each register decides for itself whether to count, clear or hold. The registers change in exactly the
+same cycles as before, and the bench passed 12 of 12 again.
+
+Splitting the wide clock gates after global placement
+------------------------------------------------------
+
+Run 07 showed that splitting the wide lane gates cut the register arrival spread from 160 ps to 73 ps, but
+the split came after placement, and slew repair then buffered each split enable, about 200 um long, as a chain
+of 35 ``BUFx2`` cells (-551 ps). The split now happens in the detailed placement stage, right after global
+placement, so that the copies' enables are repaired with the rest of the design. A gate with more than 80
+registers is cut in halves along the wider side of its registers' spread until each part holds at most 64,
+and each part gets a copy of the gate at its centre.
+
+A trial of the stage on run C's global placement (``build/split_exp``):
+
+.. code-block:: text
+
+   split: 41 gates split into 199 more copies
+   [INFO RSZ-0038] Inserted 1466 buffers in 556 nets.
+   final |      30 |     111 |       12 |      1 |     5 |    -0.0% |    0.146 | ... | g_lane\[3\].u_lane.u_pipe_gate.u_icg_split_1/ENA
+   tns max -125.50
+   wns max -44.40
+
+The clock tree stage then ran on it unchanged (scan chains, tree, macro taps, three balance passes):
+
+.. list-table:: ``core_clk`` register arrival before timing repair (ps)
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Min
+     - 5%
+     - Median
+     - 95%
+     - Max
+   * - 07/08, no split
+     - SS
+     - 548
+     - 615
+     - 649
+     - 690
+     - 708
+   * - Split trial
+     - SS
+     - 613
+     - 618
+     - 626
+     - 635
+     - 658
+   * - Split trial
+     - FF
+     - 337
+     - 340
+     - 346
+     - 352
+     - 370
+
+The spread fell from 160 ps to 45 ps at SS and 33 ps at FF. Before repair, setup was -257 ps (TNS -17.8 ns)
+and hold -120 ps, against -322 ps (TNS -26.3 ns) and -146 ps in run 07. The trial's database and logs are
+in the cache folder only. The target scripts were not run on it.
