@@ -29,6 +29,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "grt: dropped the non-default rule of $ndr_nets nets"
+file delete $flow_dir/5_1_congestion.rpt
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $flow_dir/5_1_congestion.rpt
 
@@ -63,9 +64,15 @@ global_connect
 save_stage 5_1_global_route
 
 # Report overflow
-# The congestion report lists every overflowing cell. Overflow does not stop the flow, so that a routed
-# database exists for sign-off, but the detailed route that follows it is expected to leave violations.
-set channel [open $flow_dir/5_1_congestion.rpt]
-set overflow [regexp -all {violation type:} [read $channel]]
-close $channel
-puts "grt: $overflow overflowing cells in the congestion report"
+# The congestion report lists every overflowing cell. The router writes it only when some cell overflows, so a
+# missing report means none did, as the router's final table above also shows. Overflow does not stop the
+# flow, so that a routed database exists for sign-off, but the detailed route that follows it is expected to
+# leave violations.
+if {[file exists $flow_dir/5_1_congestion.rpt]} {
+  set channel [open $flow_dir/5_1_congestion.rpt]
+  set overflow [regexp -all {violation type:} [read $channel]]
+  close $channel
+  puts "grt: $overflow overflowing cells in the congestion report"
+} else {
+  puts "grt: no congestion report, so no cell overflows"
+}
