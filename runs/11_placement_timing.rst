@@ -100,3 +100,70 @@ The clock tree stage then ran on it unchanged (scan chains, tree, macro taps, th
 The spread fell from 160 ps to 45 ps at SS and 33 ps at FF. Before repair, setup was -257 ps (TNS -17.8 ns)
 and hold -120 ps, against -322 ps (TNS -26.3 ns) and -146 ps in run 07. The trial's database and logs are
 in the cache folder only. The target scripts were not run on it.
+
+Run D: all three changes, to global route
+-----------------------------------------
+
+Run D is ``build/flowD``, from synthesis at 873e13c: slew repair first, the forward select per bank, the
+counter gates opened over a clear's drain, and the gate split in the detailed placement stage. Synthesis
+gave 52,024 cells.
+
+.. code-block:: text
+
+   place: split 41 clock gates into 199 more copies
+   [INFO RSZ-0038] Inserted 1485 buffers in 562 nets.
+   final |      52 |     152 |      13 |      2 |     4 |    -0.0% |    1.046 | ... | u_hash.fold_word\[26\]$_DFF_P_/D
+   Design area 41708 um^2 55% utilization.
+   tns max -137.21
+   wns max -47.75
+
+Placed setup at SS with ideal clocks is -47.75 ps, 4.8% of the core period, on the enable of one copy of the
+build writer's gate (``u_build.u_write_gate.u_icg_split_3``). Every other clock meets.
+
+After the tree (``4_2_cts``), before repair, the register arrivals at SS were 548 to 591 ps for ``core_clk``
+(43 ps), 556 to 611 ps for ``ctl_clk`` and 564 to 582 ps for ``ring_clk``, and at FF 302 to 333 ps for
+``core_clk`` (32 ps). The insertion delay fell from about 650 ps (run 08) to 565 ps at SS, since the tree has
+fewer delay buffers to carry. Setup was -237 ps and hold -106 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 08 and 10 (2782c63)
+     - Run D (873e13c)
+   * - Setup after repair, placement parasitics
+     - -77.5 ps
+     - -98.7 ps, 7 endpoints, led by the lane beat gate enables
+   * - TNS after repair
+     - -0.83 ns
+     - -3.16 ns
+   * - Hold after repair, FF
+     - -119 ps
+     - -56 ps, on ``u_csr.aw_word`` behind the register slave's address port
+   * - Hold buffers
+     - 16,706
+     - 13,091
+   * - Cells after repair
+     - 101,399
+     - 100,230
+   * - Global route overflow
+     - 0 (run 10)
+     - 0
+   * - Setup at global route
+     - -208 ps, TNS -23.4 ns
+     - -125 ps, TNS -12.5 ns
+   * - Hold at global route
+     - -153 ps
+     - -81 ps
+
+Setup after the tree is now led by the split gates' enables. A copy sits at the centre of its 64 registers,
+so its clock pin is only a small subtree ahead of them, but the balance still delays the early copies, and
+the beat gates' enables come from the lane's fetch logic across the lane band. Hold misses are still
+spread over 11,053 endpoints before repair, nearly all scan links: with the long-life grade's derates on
+310 ps of insertion at FF, a link between two gates' subtrees, whose common path ends near the root, keeps
+less credit than its clock-to-output covers. Stitching the chains by gate, so that most links share a leaf
+buffer, is the next change for hold.
+
+The global route stage stopped after saving its database because the router writes no congestion report
+when no cell overflows. The stage now says so and goes on (72daa03 onward), and its key was written by hand
+for the database it had saved. Run D was not routed in detail in this session.

@@ -12,3 +12,7 @@ clock_tree,4_2_cts,-322.2,-26347,-145.5,not run,not run,not read,07_clock_tree.r
 cts_repair,4_3_cts_repair,-77.5,-826,-119.3,not run,not run,43262,08_cts_repair.rst
 global_route,5_1_global_route,-179.1,-32121,not read,1283,not run,not read,09_global_route.rst
 global_route_layers,5_1_global_route,-208.4,-23377,-153.3,0,not run,not read,10_global_route_layers.rst
+place_C,3_2_detail_place,-68.3,-231,not run,not run,not run,41238,11_placement_timing.rst
+place_D,3_2_detail_place,-47.8,-137,not run,not run,not run,41708,11_placement_timing.rst
+cts_repair_D,4_3_cts_repair,-98.7,-3156,-54.5,not run,not run,43332,11_placement_timing.rst
+global_route_D,5_1_global_route,-125.3,-12525,-80.6,0,not run,43332,11_placement_timing.rst
