@@ -62,21 +62,49 @@ foreach domain $domains {
   puts "scan: $domain [llength $flops($domain)] flip-flops"
 }
 
-# Order each domain along a serpentine
+# Order each domain along a serpentine, one clock gate's registers at a time
 # Vertical stripes of 8 um are walked south to north and north to south in turn, so neighbours in a chain
-# stand close together.
+# stand close together. The registers behind one gate follow one another, at the place of their centre,
+# because a link between two gates' subtrees shares only the clock path near the root. With the grade's
+# derates that leaves a link less hold credit than its clock-to-output covers, and nearly every hold miss
+# of run D was such a link. An ungated register is a group of its own.
 set stripe [expr {8.0 * $dbu}]
+proc serpentine_key {x y stripe} {
+  set column [expr {int($x / $stripe)}]
+  return [list $column [expr {$column % 2 ? -$y : $y}]]
+}
 set order {}
 foreach domain $domains {
-  set keyed {}
+  set groups {}
   foreach inst $flops($domain) {
-    lassign [$inst getLocation] x y
-    set column [expr {int($x / $stripe)}]
-    set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $along $inst]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gated 0
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    dict lappend groups [expr {$gated ? [$clock_net getName] : [$inst getName]}] $inst
   }
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend order [lindex $entry 2]
+  set keyed {}
+  dict for {name members} $groups {
+    set sum_x 0
+    set sum_y 0
+    set inner {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend inner [concat [serpentine_key $x $y $stripe] [list $inst]]
+    }
+    set count [llength $members]
+    set inner [lsort -integer -index 0 [lsort -real -index 1 $inner]]
+    lappend keyed [concat [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $stripe] [list $inner]]
+  }
+  foreach group [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    foreach entry [lindex $group 2] {
+      lappend order [lindex $entry 2]
+    }
   }
 }
 

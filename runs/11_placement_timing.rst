@@ -167,3 +167,26 @@ buffer, is the next change for hold.
 The global route stage stopped after saving its database because the router writes no congestion report
 when no cell overflows. The stage now says so and goes on (72daa03 onward), and its key was written by hand
 for the database it had saved. Run D was not routed in detail in this session.
+
+Run E: scan chains stitched one gate at a time
+----------------------------------------------
+
+Run E (``build/flowE``) starts from run D's placement and changes only the scan chain order
+(``flow/4_1_scan_chains.tcl``): the registers behind one clock gate, or one copy of it, follow one another
+along the serpentine, placed at their group's centre, and each ungated register is a group of its own. Most
+links then share a leaf buffer and keep the common path's hold credit. The chains are still 900 or 901 long
+with 2 lockup latches. The tree came out as in run D.
+
+.. code-block:: text
+
+                                      Run D              Run E
+   hold endpoints before repair       11,053             3,035
+   hold buffers                       13,091             5,276
+   hold after repair                  -56.4 ps           +0.002 ps (-0.16 ps after legalization)
+   setup after repair                 -98.7 ps, 7 ends   -118.4 ps, 2 ends (TNS -0.27 ns)
+   cells                              100,230            92,442
+   design area                        43,332 um2 (57%)   42,763 um2 (56%)
+
+Setup before repair had 606 failing endpoints, against 423 in run D, because some links now jump between
+gate groups and run at the functional period with ``scan_en`` free. Repair cleared all but the two lane
+beat gate enables. The target scripts were not run on run E.

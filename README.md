@@ -48,6 +48,7 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 | `make trial-route` | A trial global route of the placed design, for the congestion map |
 | `make cts` | Scan chain stitching, clock trees with their balance, and timing repair after the tree |
 | `make global-route`, `make detail-route`, `make gds` | Global route, detailed route, fill and the final database, and the GDS |
+| `make eco` | Hold and setup repair on the routed database with extracted parasitics, rerouting only the changed nets (not yet on the path to the GDS) |
 | `make signoff` | Everything above to the GDS, then `signoff run`, the project's target scripts (`scripts/targets/run_all.sh`) and the scan shift simulation (`tests/scan_shift/run.sh`) |
 | `make views` | Hand-off views of the routed block: GDS, LEF, a Liberty model per corner (each written in its own session), netlist, SPEF and SDC, in `build/views` |
 | `bash tests/targets_bad/run.sh DB.odb` | Each target script run on a bad copy of a database, to show that it fails |
