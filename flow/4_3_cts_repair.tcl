@@ -6,6 +6,11 @@ set_routing_layers -signal M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
 
+# Repair slew
+# The scan links and the scan_out nets are made after placement's slew repair. Links that jump between gate
+# groups or domains ran up to 1 ns of transition (run B's sign-off, 4,121 pins over 75 ps at SS).
+repair_design -slew_margin 10 -cap_margin 10
+
 # Repair setup, then hold
 # Setup is repaired at the slow corner and hold at the fast one, over the 10 ps hold uncertainty. With scan_en
 # free, about 15,000 scan links miss hold at FF, so hold repair can reach its buffer limit (RSZ-0060). The
