@@ -71,6 +71,18 @@ name = "ring_out*"
 modes = ["shift"]
 output_ns = [0.0, 0.400]
 
+# Scan ports in function
+# Scan carries nothing in function, so the func constraints give these ports zero delays against core_clk.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 # Scan inserted after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
