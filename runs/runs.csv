@@ -16,3 +16,4 @@ place_C,3_2_detail_place,-68.3,-231,not run,not run,not run,41238,11_placement_t
 place_D,3_2_detail_place,-47.8,-137,not run,not run,not run,41708,11_placement_timing.rst
 cts_repair_D,4_3_cts_repair,-98.7,-3156,-54.5,not run,not run,43332,11_placement_timing.rst
 global_route_D,5_1_global_route,-125.3,-12525,-80.6,0,not run,43332,11_placement_timing.rst
+route_signoff_B,6_final,-353.3,-40820,-197.4,0,0,43262,12_route_signoff.rst

@@ -2,13 +2,13 @@
 
 The hash join engine is one of the eight string-key join engines of a columnar database accelerator. Build and probe keys of up to 256 bytes arrive on a 256-bit AXI4-Stream port, are normalized and hashed, and are stored in a bucket table of eight 256x64 SRAM banks and a key heap of eight 256x256 banks. Four compare lanes fetch candidate records through a bank-to-lane crossbar and compare them with the probe key segment by segment, and a reorder buffer returns the matching row ID pairs in probe order on a 64-bit AXI4-Stream port. Registers sit on AXI4-Lite at half the core clock, and a 544-bit ring segment of the accelerator's fabric passes through the block on its own clock. The block is hardened flat on ASAP7 with 21 SRAM macros, for 1.0 GHz at SS (0.63 V, 100 C) under a ten-year reliability grade.
 
-**Status: not signed off.** Two flow runs stand. Run B (RTL of 2782c63, `build/flowB`) is globally routed without overflow and is in detailed routing. Run D (RTL of 873e13c, `build/flowD`), with the wide clock gates split after global placement, meets placed timing within 5% of the core period and is globally routed without overflow; it has not been routed in detail. The GDS and the full sign-off run have not been reached yet. RTL was frozen at 2782c63 and changed once since, at 873e13c, for placement timing (see the specification, section RTL freeze). The outline is 390.96 x 195.48 um (core). What is open is listed at the end.
+**Status: not signed off.** Run B (RTL of 2782c63, `build/flowB`) is routed with no router violation, filled and streamed to GDS, and the whole `signoff run` has been run on it: 22 checks pass, and setup and hold, transitions, port skew and clock slew, the scan ports' budgets and the static drop fail. Every failing item is a row in `signoff/pending`. Run D and run E (RTL of 873e13c) meet placed timing within 5% of the core period, split the wide clock gates and, in run E, stitch the scan chains one gate at a time, which meets hold after the tree with 5,276 hold buffers; they are globally routed (run D) or repaired after the tree (run E) and not yet routed in detail. RTL was frozen at 2782c63 and changed once since, at 873e13c, for placement timing (see the specification, section RTL freeze). The outline is 390.96 x 195.48 um (core). What is open is listed at the end.
 
-![Placement of hje](runs/hje_place.png)
+![Routed layout of hje, run B](runs/hje_route.png)
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commit named. Runs 07 to 10 are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb; run D is `build/flowD` at 873e13c (record in `runs/11_placement_timing.rst`). Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
+Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`). Sign-off figures are from `signoff run` on run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
@@ -17,24 +17,26 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 are the flo
 | Bench runs | 12 of 12 pass | 12 of 12 | 873e13c, `signoff --only bench` |
 | Coverage | 90% of lines and branches | 737 of 737 lines, 258 of 258 branches | 873e13c, `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (the same survivor as at e294337, see `runs/mutants.rst`) | 873e13c, `signoff --only mutants` |
-| Placed instances | about 50,000 | 52,024 cells after synthesis; 82,773 after placement; 100,230 after clock tree and hold repair | 873e13c, run D |
+| Placed instances | about 50,000 | 52,024 cells after synthesis; 82,773 after placement; 100,230 after clock tree and hold repair (run D), 92,442 (run E); 101,723 placed in run B's final layout, fillers not counted | 873e13c, runs D and E; efd3e4a, run B |
 | Setup at SS, `func`, derated, placed | within about 5% of the period | -47.75 ps with ideal clocks after placement (4.8%) | 873e13c, run D |
-| Setup at SS, `func`, derated | slack not negative | -98.7 ps after the tree (placement parasitics); -125 ps at global route | 873e13c, run D |
-| Hold at FF, every mode | slack not negative | -56 ps after repair (placement parasitics), -81 ps at global route, with `scan_en` free; 13,091 hold buffers | 873e13c, run D |
-| Skew per domain | at most 80 ps | `core_clk` 49.2 ps at SS and 34.2 ps at FF, 98.1 ps at SS with the macro pins; `ctl_clk` 10.8 ps; `ring_clk` 19.6 ps | 873e13c, run D after repair, `scripts/targets/clock_skew.tcl` |
-| Ring registers from their mean | within 40 ps | 14.0 ps at SS, 8.8 ps at FF | same |
-| `ctl_clk` insertion against `core_clk` | within 30 ps | -0.5 ps at SS, +2.9 ps at FF | same |
-| Shift hold with `scan_en` free | slack not negative | -95.6 ps at SS, -52.0 ps at FF | 873e13c, run D, `scripts/targets/shift_timing.tcl` |
+| Setup at SS, `func`, derated | slack not negative | -353 ps routed, 583 endpoints, led by a scan lockup link with 0.84 ns of transition (run B, sign-off); -98.7 ps after the tree, -125 ps at global route (run D) | efd3e4a run B; 873e13c run D |
+| Hold, every mode and corner | slack not negative | -197 ps at SS, -142 ps at FF routed, scan links (run B, sign-off); met after the tree with 5,276 hold buffers (run E, placement parasitics) | efd3e4a run B; run E |
+| Skew per domain | at most 80 ps | `core_clk` 262 ps at SS and 171 ps at FF routed (run B); 49.2 ps at SS and 34.2 ps at FF after the tree, 98.1 ps at SS with the macro pins (run D); `ctl_clk` 9.0 ps, `ring_clk` 11.4 ps routed (run B) | `scripts/targets/clock_skew.tcl` |
+| Port register skew (sign-off) | at most 50 ps from the mean | 84 ps at SS, 9 of 805 port registers (run B) | efd3e4a, sign-off `clocks` |
+| Ring registers from their mean | within 40 ps | 6.8 ps at SS routed (run B); 14.0 ps at SS, 8.8 ps at FF after the tree (run D) | `scripts/targets/clock_skew.tcl` |
+| `ctl_clk` insertion against `core_clk` | within 30 ps | -10.3 ps at SS, -15.2 ps at FF routed (run B); -0.5 ps at SS after the tree (run D) | same |
+| Shift hold with `scan_en` free | slack not negative | -197.4 ps at SS, -142.3 ps at FF routed (run B); -95.6 ps at SS after the tree (run D) | `scripts/targets/shift_timing.tcl` |
 | Scan chains | 16, counts within 10% | 16 chains of 900 and 901, none ending on a synchronizer | 873e13c, run D, `scripts/targets/scan_chains.tcl` |
-| Scan shift simulation | every chain shifts | 16 of 16 chains, on the netlist after the clock tree and hold repair (292 s in Icarus) | 2782c63, run 08, `tests/scan_shift/run.sh` |
+| Scan shift simulation | every chain shifts | 16 of 16 chains on the routed netlist (410 s in Icarus) | efd3e4a, run B, `tests/scan_shift/run.sh` |
 | SLVT share of cells | at most 28% | 4.7% after hold repair | 873e13c, run D |
-| Hold buffer area | under 10% of cell area | 6.96% | 873e13c, run D |
+| Hold buffer area | under 10% of cell area | 8.98% (run B); 6.96% (run D) | `scripts/targets/hold_share.tcl` |
 | Utilization | about 50% | 56.7% after hold repair | 873e13c, run D |
-| Clock trunk below M6 | none | not measured, not routed yet | |
-| Transition | 75 ps signal, 45 ps clock | not measured on the routed design | |
-| Static IR drop per rail | at most 1.0% (block share of 2%) | not measured | |
+| Clock trunk below M6 | none | 333 trunk nets with wire below M6, 7,050 um against 17,917 um on M6 and M7 (run B routed) | `scripts/targets/clock_trunk.tcl` |
+| Transition | 75 ps signal, 45 ps clock | 4,121 signal pins over at SS, worst 1.15 ns on scan links; clock 338 ps on 270 pins at TT (run B) | efd3e4a, sign-off `electrical` and `clocks` |
+| Static IR drop per rail | at most 1.0% (block share of 2%) | 1.27% on VDD, 1.26% on VSS, at a staging macro on the south edge (run B, 154.5 mW at TT on the workload) | efd3e4a, sign-off `ir` and `power` |
+| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | efd3e4a, run B sign-off |
 
-The picture shows run 08 after the clock tree and hold repair: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. `runs/README.md` holds the table of runs.
+The picture shows run B routed: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
 
 ## Using the repository
 
@@ -72,11 +74,13 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 ## Open items
 
-- Detailed routing, fill, the GDS, `make views` and the full `signoff run` have not been run to the end. Run B's detailed route is running; run D has not been routed in detail.
-- The repair stage on the routed design (`make eco`) is written and has not run.
-- Setup after the tree misses by 98.7 ps on placement parasitics and 125 ps at global route (run D), led by the enables of the split lane gates, whose copies still sit ahead of their registers in the tree.
-- Hold at FF misses by 56 ps after repair and 81 ps at global route with `scan_en` free, and shift hold by 95.6 ps at SS and 52.0 ps at FF (run D). Nearly all of the 11,053 misses before repair are scan links between the subtrees of different gates, whose common clock path ends near the root. Stitching the chains by gate is the next change.
-- `core_clk` skew with the macro pins is 98.1 ps at SS against 80 ps (run D), because the macros are set 50 ps ahead of a register mean that now lies within 49 ps of every register.
-- The placed design has 100,230 cells against the planned 50,000, mostly placement buffers (about 30,000) and hold buffers (13,091).
-- IR drop, transitions after routing and the clock trunk layers are unmeasured. The clock trunk script fails on the unrouted database as it should.
-- The bad-input runs of the target scripts (`tests/targets_bad/run.sh`) were last run on the unrouted database of run 08, where 10 cases were shown and 3 were not: the clock skew case, because the base already failed skew; the clock trunk case, which needs a routed database; and the shift timing case, because its report then lacked the clock path that marks the late register. With the clock path now in the report, the shift timing script was run again by hand on the same bad database: shift hold went from -124.1 ps (base) to -292.3 ps, with the worst path through the late register's `late_clock_buffer` cells.
+- Sign-off fails, and every failing item is in `signoff/pending` (run B): setup -353 ps and hold -197 ps routed, 4,121 signal pins over the transition limit, port register skew 84 ps, clock slew on 270 pins at TT, the scan ports' func budgets, and a static drop of 1.27%.
+- Most of run B's timing and transition misses come from the scan links, which were made after placement's slew repair and never repaired again. The repair after the tree now starts with slew repair (committed after run B), and run E stitches the chains one gate at a time. Neither has been routed in detail yet. A detailed route of run E was started and was killed when the machine ran out of memory beside the sign-off run.
+- `core_clk` skew is 262 ps at SS routed (run B). The gate split of runs D and E brought it to 49 ps at SS after the tree, on placement parasitics; routed figures for the split do not exist yet.
+- Setup after the tree misses by 98.7 ps (run D) and 118 ps (run E) on placement parasitics, on the enables of the split lane beat gates.
+- The clock trunk rule fails on 333 nets (run B): the global router holds only nets that feed no clock pin on M6 and M7, so the nets into the clock gates take the signal layers.
+- The static drop is 1.27% against 1.0%, at a staging macro on the south edge; the grid has not been worked on.
+- The scan ports' func budgets were added to the configuration after run B's sign-off run; the `sdc` check was run again alone on run B (see `runs/12_route_signoff.rst`).
+- The repair stage on the routed design (`make eco`) is written and has not run. `make views` has not run.
+- The placed design has about 92,000 to 101,000 cells against the planned 50,000, mostly placement buffers (about 30,000) and hold buffers.
+- The bad-input runs of the target scripts (`tests/targets_bad/run.sh`) on the routed database of run B are recorded in `runs/12_route_signoff.rst`.
