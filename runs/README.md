@@ -10,7 +10,7 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | place-B | 2782c63 | detailed placement | -91 | -0.58 | | 883 (trial route, 0.25 adjustment); 35 with 0.12 on M2, M4, M6 | | 41,617 design area, 54% | [clock tree](07_clock_tree.rst) |
 | cts-B | 2782c63 | clock tree and repair | -77 | -0.83 | -119 (FF, scan links) | | | 43,262 design area, 57% | [clock tree](07_clock_tree.rst), [repair](08_cts_repair.rst) |
 | grt-B | 2782c63 | global route (flow at 3a19093) | -208 | -23.4 | -153 (FF) | 0 (0.05 on M6 and M7) | | | [global route](10_global_route_layers.rst) |
-| route-B | 2782c63 (flow at efd3e4a) | detailed route, fill, GDS, full sign-off | -353 (sign-off, SS) | -40.8 | -197 (SS), -142 (FF) | 0 | 0 router violations; DRC and LVS pass | 13,649 cells, 56.6% | [route and sign-off](12_route_signoff.rst) |
+| route-B | 2782c63 (flow at efd3e4a) | detailed route, fill, GDS, full sign-off | -353 (sign-off, SS) | -40.8 | -197 (SS), -142 (FF) | 0 | 0 router violations; DRC and LVS pass | 13,649 um2 of cells, 56.6% | [route and sign-off](12_route_signoff.rst) |
 | place-C | 873e13c (bucket part) | detailed placement | -68 | -0.23 | | | | 41,238 design area, 54% | [placement timing](11_placement_timing.rst) |
 | place-D | 873e13c | detailed placement, wide gates split | -48 | -0.14 | | | | 41,708 design area, 55% | [placement timing](11_placement_timing.rst) |
 | cts-D | 873e13c | clock tree and repair | -99 | -3.16 | -56 (FF) | | | 43,332 design area, 57% | [placement timing](11_placement_timing.rst) |
