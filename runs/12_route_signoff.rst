@@ -114,3 +114,24 @@ The trunk rule counts them as trunk, and 333 nets break it. Holding them on M6 a
 range, which the global router does not offer; it is open.
 
 The scan shift simulation (``tests/scan_shift/run.sh``) on the routed netlist passed 16 of 16 chains in 410 s.
+
+Afterwards
+----------
+
+``make views`` ran on run B (``FLOW_DIR=build/flowB``): the GDS, an abstract LEF, the netlist, the SPEF from
+the platform's extraction rules, the SDCs, and a Liberty model at SS and one at FF, each written in a session
+of its own. They are in the cache folder only.
+
+The bad-input runs of the target scripts (``tests/targets_bad/run.sh``) on run B's routed database showed the
+shift timing and SLVT share checks failing on their bad inputs. The clock skew case was not shown, because the
+base already fails skew. The clock trunk case was not shown either: the bad input moved
+``clknet_1_1_0_g_lane[0].u_lane.g_slot[1].data_clk`` onto M3, and the wire below M6 grew from 7,050 um to
+7,169 um, but that net was already among the 333 failing nets, so the count stayed and the net's line was not
+among those printed. The bad input needs to pick a net that passes on the base. The remaining cases had not
+finished when this record was written.
+
+The ``sdc`` check, run again alone on run B with the scan ports' func budgets in the configuration
+(``--only sdc``), had not finished when this record was written either. The same check passed 24 of 24 in the
+early check of CI on the placed database at bb18251.
+
+A clean clone of bb18251 passed ``.ci/run`` with an empty HOME in about 28 minutes.
