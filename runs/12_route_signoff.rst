@@ -130,6 +130,10 @@ base already fails skew. The clock trunk case was not shown either: the bad inpu
 among those printed. The bad input needs to pick a net that passes on the base. The remaining cases had not
 finished when this record was written.
 
+The same runs on run D's database after the tree (``build/flowD/4_3_cts_repair.odb``), whose register skew
+passes, showed the clock skew case: 49.2 ps on the base and 343.0 ps with one register's clock delayed by 12
+buffers, so the check failed as it should. The SLVT share case was shown there too.
+
 The ``sdc`` check, run again alone on run B with the scan ports' func budgets in the configuration
 (``--only sdc``), had not finished when this record was written either. The same check passed 24 of 24 in the
 early check of CI on the placed database at bb18251.
