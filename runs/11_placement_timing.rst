@@ -166,7 +166,7 @@ buffer, is the next change for hold.
 
 The global route stage stopped after saving its database because the router writes no congestion report
 when no cell overflows. The stage now says so and goes on (72daa03 onward), and its key was written by hand
-for the database it had saved. Run D was not routed in detail in this session.
+for the database it had saved. Run D has not been routed in detail.
 
 Run E: scan chains stitched one gate at a time
 ----------------------------------------------

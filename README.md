@@ -81,6 +81,6 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 - The clock trunk rule fails on 333 nets (run B): the global router holds only nets that feed no clock pin on M6 and M7, so the nets into the clock gates take the signal layers.
 - The static drop is 1.27% against 1.0%, at a staging macro on the south edge; the grid has not been worked on.
 - The scan ports' func budgets were added to the configuration after run B's sign-off run; the `sdc` check was run again alone on run B (see `runs/12_route_signoff.rst`).
-- The repair stage on the routed design (`make eco`) is written and has not run. `make views` ran on run B. `make signoff` has not been run in one piece from a clean checkout: run B reached its GDS stage by stage over several sessions, and the flow has changed since (the gate split, gate-ordered chains and slew repair after the tree).
+- The repair stage on the routed design (`make eco`) is written and has not run. `make views` ran on run B. `make signoff` has not been run in one piece from a clean checkout: run B reached its GDS stage by stage over several runs, and the flow has changed since (the gate split, gate-ordered chains and slew repair after the tree).
 - The placed design has about 92,000 to 101,000 cells against the planned 50,000, mostly placement buffers (about 30,000) and hold buffers.
 - The bad-input runs of the target scripts on run B's routed database showed shift timing and SLVT share failing, but not clock skew (the base already fails it; on run D's database, where it passes, the skew case was shown, 49.2 ps to 343.0 ps) or the clock trunk (the bad input picked a net that already failed); see `runs/12_route_signoff.rst`.
