@@ -81,8 +81,8 @@ them again, so a link that jumps between stripes, domains or gate groups runs up
 repair stage after the tree now starts with slew repair (its commit follows this run). The hold misses are
 scan links between different gates' subtrees, as in run 08, and routing widened the core_clk skew to 262 ps
 at SS (below). Run E's gate-ordered chains met hold after the tree with 5,276 buffers, but it is not routed
-yet. The scan ports' missing func budgets are now in the configuration; that check was run again alone on
-this layout, and its result is in the closing section below. The drop sits at a staging macro on the south
+yet. The scan ports' func budgets are now in the configuration; that check was run again alone on this
+layout, and its result is in the closing section below. The drop sits at a staging macro on the south
 edge, the furthest point from the M9 straps' middle, and was not worked on in this run.
 
 The project's own target scripts
@@ -134,8 +134,17 @@ The same runs on run D's database after the tree (``build/flowD/4_3_cts_repair.o
 passes, showed the clock skew case: 49.2 ps on the base and 343.0 ps with one register's clock delayed by 12
 buffers, so the check failed as it should. The SLVT share case was shown there too.
 
-The ``sdc`` check, run again alone on run B with the scan ports' func budgets in the configuration
-(``--only sdc``), had not finished when this record was written either. The same check passed 24 of 24 in the
-early check of CI on the placed database at bb18251.
+The ``sdc`` check, run again alone on run B with the scan ports' func budgets of [0, 0] ns in the
+configuration (``--only sdc``, 56 minutes), still fails on the same ports:
+
+.. code-block:: text
+
+   fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: [0, 0] ns against the mean clock arrival at SS (max above 0)
+   fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 13 more: [0, 0] ns against the mean clock arrival at SS (max above 0)
+
+With the tree built, the func constraints count the scan ports' zero delays from the mean clock arrival, which
+the budget of [0, 0] does not allow. The same check passed 24 of 24 in the early check of CI on the placed
+database at bb18251, with ideal clocks. The budget or the func constraints for the scan ports still need
+to agree after the tree.
 
 A clean clone of bb18251 passed ``.ci/run`` with an empty HOME in about 28 minutes.

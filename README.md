@@ -80,7 +80,7 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 - Setup after the tree misses by 98.7 ps (run D) and 118 ps (run E) on placement parasitics, on the enables of the split lane beat gates.
 - The clock trunk rule fails on 333 nets (run B): the global router holds only nets that feed no clock pin on M6 and M7, so the nets into the clock gates take the signal layers.
 - The static drop is 1.27% against 1.0%, at a staging macro on the south edge; the grid has not been worked on.
-- The scan ports' func budgets were added to the configuration after run B's sign-off run; the `sdc` check was run again alone on run B (see `runs/12_route_signoff.rst`).
+- The scan ports' func budgets ([0, 0] ns) were added to the configuration after run B's sign-off run, and the `sdc` check run again alone on run B still fails them, because with the tree built the func constraints count their zero delays from the mean clock arrival (`runs/12_route_signoff.rst`).
 - The repair stage on the routed design (`make eco`) is written and has not run. `make views` ran on run B. `make signoff` has not been run in one piece from a clean checkout: run B reached its GDS stage by stage over several runs, and the flow has changed since (the gate split, gate-ordered chains and slew repair after the tree).
 - The placed design has about 92,000 to 101,000 cells against the planned 50,000, mostly placement buffers (about 30,000) and hold buffers.
 - The bad-input runs of the target scripts on run B's routed database showed shift timing and SLVT share failing, but not clock skew (the base already fails it; on run D's database, where it passes, the skew case was shown, 49.2 ps to 343.0 ps) or the clock trunk (the bad input picked a net that already failed); see `runs/12_route_signoff.rst`.
