@@ -11,30 +11,131 @@ in the Hash join engine specification.
 Hand-off views
 --------------
 
-The repository's Makefile builds every view from a clean checkout into the
-build folder. None of them is committed.
+The views describe the routed block as chip integration uses it: a hard
+macro with an abstract for placement and routing, timing models for each
+corner, and the layout, netlist, parasitics and constraints for sign-off at
+the chip level. ``make views`` writes them into ``build/views`` (or
+``$VIEW_DIR``) from the final database of the flow folder (``$FLOW_DIR``, by
+default ``build/flow``), and fails if any of them cannot be read back. The
+abstract and the three timing models are also kept in ``views/``, each with
+a header that names the command and the database that wrote it, and
+``make views VIEW_COMMIT=views`` copies them there once every check has
+passed. The GDS, netlist and SPEF are never committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 22 58
 
    * - View
+     - File
      - Content
    * - GDS
-     - The routed block, with the ASAP7 standard cells and SRAM macros
+     - ``hje.gds``
+     - The routed block exactly as sign-off checked it (a copy of
+       ``6_final.gds``), with the ASAP7 standard cells. The SRAM macros
+       are empty cells in the kit.
    * - LEF
-     - Abstract with the outline, the pins and the routing obstructions on
-       M1 to M9
+     - ``hje.lef``
+     - Size, signal pins on their layers and edges as placed, ``VDD``
+       (``USE POWER``) and ``VSS`` (``USE GROUND``) as the M9 straps, and
+       the obstructions below
    * - Liberty
-     - One timing model for each corner (SS and FF), each written in a
-       session with only that corner loaded, from constraints without the
-       clock port's driving cell
+     - ``hje_ss.lib``, ``hje_tt.lib``, ``hje_ff.lib``
+     - One timing model per corner, with the long-life grade in its arcs
    * - Netlist
-     - The final Verilog netlist, with scan chains stitched
+     - ``hje.v``
+     - The final netlist, with the scan chains stitched
    * - SPEF
-     - Extracted parasitics, one file for each corner
+     - ``hje_ss.spef``, ``hje_tt.spef``, ``hje_ff.spef``
+     - The routed parasitics. The platform has one set of extraction
+       rules, so the three files hold the same extraction.
    * - SDC
-     - One constraint file for each mode, ``func`` and ``shift``
+     - ``hje_func.sdc``, ``hje_shift.sdc``
+     - The block's clocks, port budgets, case analysis and exceptions for
+       each mode, with the reason for each, and the grade merged in
+
+Abstract
+~~~~~~~~
+
+Nothing may be routed across the block. M1 to M8 are obstructed over the
+whole outline, because the block's signals use M1 to M7 and its power mesh
+takes M8 and M9. M9 is obstructed everywhere except over the ``VDD`` and
+``VSS`` straps, which are the supply pins (1.6 um wide, running the full
+height of the core). The chip's grid connects to those straps, either from
+above or with straps of its own that lie exactly on them. Signal pins
+overlap the obstructions of their layer at the block's edge and are reached
+from outside the outline.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session that holds only its own
+corner, from the routed parasitics, with the clock trees propagated and
+without the input driving cells, so that a driver is not counted into every
+input arc. Clock ports carry the tree's earliest and latest insertion delay
+(``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+The arcs include the grade's cell and net derates. The model writer
+(``write_timing_model``) sets aside the SDC's derates while it works, so the
+views script times each model on copies of the corner's cell views with
+their delay tables scaled by the grade's late and early factors, and on
+parasitics with their resistances scaled by the net derate. At FF the late
+factor is the clock's (1.1235), which the grade puts on the capture clock of
+every hold check.
+
+A Liberty arc serves both the early and the late analysis, so each model
+gives one clock-to-output per output. The SS and TT models give the latest
+arrival, for setup at the chip level. The FF model is the hold view, and
+its clock-to-output arcs give the earliest arrival, within 4% (the model
+writer times every arc with the late analysis's slews). When you check hold
+at SS on paths that start at the block's outputs, the SS model is
+optimistic by the gap between the latest and the earliest arrival.
+``make views`` lists that gap for each output group in ``compare_ss.txt``
+in the view folder. On run B it was 129 to 202 ps.
+
+``make views`` compares every model with the block's own timing at its
+corner (input setup and hold, clock-to-output and input capacitance) and
+fails if a figure differs by more than the larger of 2% and 3 ps, or 4% for
+the FF model's clock-to-output. The FF model's input setup times are shown
+but not held to that, because the model carries the clock's late derate on
+data too and is up to 15 ps pessimistic there.
+
+Input setup and hold arcs count from the clock at the block's clock port.
+The reset ports are the exception: the block bounds them by
+``set_max_delay -ignore_clock_latency``, and their model arcs are timed from
+the clock port like any input. ``VDD`` and ``VSS`` appear in the models as
+plain inputs, which carry no timing.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC view can be read on its own with the block's netlist. It contains
+the grade, and it refers to no flow file or variable. The grade takes its
+corner from the ASAP7 cells that are loaded. In a session that holds
+several corners, set ``hje_corner`` to ``SS``, ``TT`` or ``FF`` before you
+read the file. Each port budget counts from the clock's arrival at one named
+register, the one whose arrival is nearest the mean of its clock's
+registers, as the block was signed off. The shift view holds ``scan_en`` at
+1, and OpenSTA then passes no clock edge through the clock gates, so the
+registers behind them are untimed in an OpenSTA session in that mode.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+For placement and routing, read ``hje.lef`` after the ASAP7 technology LEF.
+For timing with the block as a macro, read the model of the session's
+corner::
+
+    read_liberty views/hje_ss.lib
+
+For timing with the block flat, read the ASAP7 technology and cell LEFs
+and the corner's Liberty, then the netlist, the parasitics and the
+constraints of each mode::
+
+    read_verilog build/views/hje.v
+    link_design hje
+    read_spef build/views/hje_ss.spef
+    read_sdc build/views/hje_func.sdc
 
 Timing figures that rest on the SRAM macros' views are estimates, because
 those views are typical only. The grade allows for this with a further 10%
@@ -44,7 +145,10 @@ derate on the macros in each direction.
 Pins
 ----
 
-Every signal pin is on M4 or M6, and the supply pins are the M9 straps.
+The pins on the west and east edges are on M4 and M6 (545 on M4 and 544
+on M6 in run B). Those on the south and north edges are on M5 (531 in run
+B), apart from the three clock pins, which are on M7. The supply pins are
+the M9 straps.
 The block's own pin placement script writes all pin orders, and the LEF
 gives every pin's exact position.
 

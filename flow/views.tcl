@@ -1,47 +1,53 @@
-# Hand-off views for one corner
+# Timing model of the routed block at one corner
 
-source flow/common.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
-set tag [dict get {slow SS fast FF typical TT} $corner]
+set flow_dir $::env(FLOW_DIR)
+set derated $view_dir/derated
+set_thread_count 4
+suppress_message STA 1212
 
-# Read this corner's views alone
-# A timing model written with several corners loaded takes the slow clock-to-output at the fast corner too.
-set libs {}
-foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-  lappend libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_{L,R,SL}VT_${tag}_nldm_${version}.lib*]
+# Read the grade's late and early views
+# write_timing_model sets the SDC's derates aside while it works, so the grade comes in through copies of the
+# cell views with their delay tables scaled by the grade's factors, and through resistances scaled by its net
+# derate. The late copies time the max paths and the early ones the min paths. For the hold model (late set
+# early) both are the early copies, so that its clock-to-output arcs give the earliest arrival.
+set late_set [expr {[info exists ::env(VIEW_LATE)] ? $::env(VIEW_LATE) : "late"}]
+proc read_set {set args} {
+  global derated corner
+  set libs [lsort [glob -nocomplain $derated/$corner/$set/*.lib]]
+  if {[llength $libs] != 19} {
+    error "views: expected 19 $set $corner views in $derated/$corner/$set, found [llength $libs]"
+  }
+  foreach lib $libs {
+    read_liberty {*}$args $lib
+  }
 }
-if {[llength $libs] != 15} {
-  error "views: expected 15 $corner cell libraries, found [llength $libs]"
-}
-foreach lib $libs {
-  read_liberty $lib
-}
-foreach macro {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
+if {$late_set eq "early"} {
+  read_set early
+} else {
+  read_set late -max
+  read_set early -min
 }
 read_db $flow_dir/6_final.odb
-
-# Extract the routed parasitics
-# The flow's extraction rules give one RC set, used at every corner.
-set spef $view_dir/hje.spef
-if {![file exists $spef]} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+if {$late_set eq "early"} {
+  read_spef $derated/hje_early.spef
 } else {
-  read_spef $spef
+  read_spef -max $derated/hje_late.spef
+  read_spef -min $derated/hje_early.spef
 }
 
 # Read the functional constraints with the built tree
-set ::env(SIGNOFF_CORNER) $tag
+# The input driving cells are left out, because the model writer would count one into every input arc and
+# set_drive does not remove it. The grade's own derates are removed, since the scaled views already carry them.
+proc set_driving_cell {args} {}
+set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
 read_sdc constraints/hje_func.sdc
 set_propagated_clock [all_clocks]
-
-# Drop the port drivers
-# A driving cell would be counted into every input arc of the model.
-set_drive 0 [all_inputs]
+unset_timing_derate
 
 # Write the timing model
-write_timing_model -library_name hje_$corner $view_dir/hje_$corner.lib
-puts "views: wrote $view_dir/hje_$corner.lib"
+set model $::env(VIEW_MODEL)
+write_timing_model -library_name [file rootname [file tail $model]] -cell_name hje $model
+puts "views: wrote $model ($corner, max paths on the $late_set views)"
