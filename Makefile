@@ -13,7 +13,7 @@ STAGE_COMMON := flow/common.tcl flow/run_stage.sh
 TIMED_COMMON := $(STAGE_COMMON) $(CONSTRAINTS)
 
 .PHONY: all synth scan floorplan pins pdn global-place detail-place place trial-route \
-	scan-chains clock-tree cts clock-outliers global-route detail-route eco fill gds layout views signoff \
+	scan-chains clock-tree cts global-route detail-route eco fill gds layout views signoff \
 	check-placed check-floorplan check-demo ci-flow ci clean-flow
 
 all: trial-route check-placed check-floorplan
@@ -65,19 +65,16 @@ scan-chains: detail-place
 
 clock-tree: scan-chains
 	$(STAGE) 4_2_cts $(FLOW_DIR)/4_2_cts.odb $(FLOW_DIR)/4_1_scan_chains.key flow/4_2_cts.tcl flow/clock_balance.tcl \
+	  flow/clock_outliers.tcl \
 	  $(TIMED_COMMON) -- $(OPENROAD) flow/4_2_cts.tcl
 
 cts: clock-tree
 	$(STAGE) 4_3_cts_repair $(FLOW_DIR)/4_3_cts_repair.odb $(FLOW_DIR)/4_2_cts.key flow/4_3_cts_repair.tcl $(TIMED_COMMON) \
 	  -- $(OPENROAD) flow/4_3_cts_repair.tcl
 
-clock-outliers: cts
-	$(STAGE) 4_4_clock_outliers $(FLOW_DIR)/4_4_clock_outliers.odb $(FLOW_DIR)/4_3_cts_repair.key flow/4_4_clock_outliers.tcl \
-	  flow/clock_outliers.tcl flow/clock_balance.tcl $(TIMED_COMMON) -- $(OPENROAD) flow/4_4_clock_outliers.tcl
-
 # Routing, fill and GDS
-global-route: clock-outliers
-	$(STAGE) 5_1_global_route $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/4_4_clock_outliers.key flow/5_1_global_route.tcl $(TIMED_COMMON) \
+global-route: cts
+	$(STAGE) 5_1_global_route $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/4_3_cts_repair.key flow/5_1_global_route.tcl $(TIMED_COMMON) \
 	  -- $(OPENROAD) flow/5_1_global_route.tcl
 
 detail-route: global-route

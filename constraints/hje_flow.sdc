@@ -21,3 +21,13 @@ set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs] > 0} {
   set_false_path -setup -through $lockup_outputs
 }
+
+# Scan links
+# A scan flip-flop's SI pin is selected only while scan_en is 1, which happens only in shift, where every
+# clock is the tester's 5 ns clock. The flow times the links at five functional periods, as sign-off's shift
+# mode does, and keeps their hold check at the launch edge.
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_pins] > 0} {
+  set_multicycle_path -setup 5 -to $scan_data_pins
+  set_multicycle_path -hold 4 -to $scan_data_pins
+}

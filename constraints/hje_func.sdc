@@ -63,12 +63,12 @@ set_output_delay {*}$ring_outside -max 400 [get_ports ring_out*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
 
 # Scan access
-# The scan ports carry nothing in function. They keep the key ports' budgets on core_clk, so that every endpoint
-# stays constrained and the last register of each chain, which also feeds function logic, meets a bound that an
-# integrator can hold.
-set_input_delay {*}$core_outside -max 400 [get_ports scan_in*]
+# The scan ports carry nothing in function, so their func budgets are zero and the whole cycle is the block's.
+# Every endpoint stays constrained, and the last register of each chain, which also feeds function logic,
+# meets a bound that an integrator can hold.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 450 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Reset ports

@@ -88,7 +88,9 @@ architecture gets the same review and adds its rows here.
        misses hold by about 55 ps on a direct link.
      - medium
      - The flow's constraints leave ``scan_en`` free, so hold is repaired
-       behind the gates.
+       behind the gates. Setup on the links into ``SI`` pins is timed over
+       five functional periods, the shift period, because ``SI`` is
+       selected only while ``scan_en`` is 1.
      - Project shift timing script (see S1) and the project's scan shift
        simulation through every chain. Open: after the tree the shift
        hold still misses by 124 ps at SS and 93 ps at FF (run 08),

@@ -40,14 +40,15 @@ puts [format "pdn: M6 kept off %.1f to %.1f um at both side edges" [expr {$span_
 
 # Core grid
 # Follow-pins on M1 and M2, straps on M5 and M6, M7 straps under every M9 strap to carry M6 up to M8, and an M8
-# and M9 mesh whose M9 straps are the block's supply pins.
+# and M9 mesh whose M9 straps are the block's supply pins. M8 has half the M7 and M9 pitch, because it carries no
+# signals and the extra M8 straps halve the run of current along M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 1.472
 
 # Core grid connections
@@ -69,13 +70,27 @@ add_pdn_connect -grid heap -layers {M4 M5}
 add_pdn_connect -grid heap -layers {M5 M6}
 add_pdn_connect -grid heap -layers {M6 M7} -cut_pitch 0.078
 
-# Other macro grid
-# Bucket, staging and reorder macros take their M4 rails up to the core grid's M5 straps.
-define_pdn_grid -name small -macro -cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} \
-  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -orient {R0 MY}
-add_pdn_stripe -grid small -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
-add_pdn_connect -grid small -layers {M4 M5}
-add_pdn_connect -grid small -layers {M5 M6}
+# Bucket bank grid
+# Bucket banks take their M4 rails up through their own M5 straps to the core grid's M6 straps.
+define_pdn_grid -name bucket -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -orient {R0 MY}
+add_pdn_stripe -grid bucket -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid bucket -layers {M4 M5}
+add_pdn_connect -grid bucket -layers {M5 M6}
+
+# Register file grid
+# The staging and reorder register files draw about 7 mW each on a footprint 8.36 um wide, ten times the heap
+# banks' current density. Their M5 straps are twice as dense as the bucket banks', and M7 straps over each file
+# take the current from every M6 strap straight up to M8, so that it does not run along M6 to the core M7 straps.
+# The grid has no halo, because a halo would cut the core M7 straps that pass beside a file and feed the cells
+# next to it.
+define_pdn_grid -name regfile -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -voltage_domains CORE \
+  -halo {0.0 0.0 0.0 0.0} -orient {R0 MY}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_stripe -grid regfile -layer M7 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfile -layers {M7 M8}
 
 pdngen
 

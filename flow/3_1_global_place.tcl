@@ -13,12 +13,18 @@ source flow/ring_place.tcl
 set block [ord::get_db_block]
 set ring_registers [concat \
   [place_ring_stage $block {u_ring.stage1*} {ring_in[%d]} west] \
-  [place_ring_stage $block {u_ring.ring_out*} {ring_out[%d]} east]]
+  [place_ring_stage $block {u_ring.ring_out*} {ring_out[%d]} east] \
+  [place_ring_sync $block {u_ring_sync.stage*}]]
 
 # Place timing-driven
 # Cells fill about a quarter of the free core, so a density target of 0.55 spreads them over the bands
-# without pulling the lanes into the heap channels.
+# without pulling the lanes into the heap channels. The scan enable net is held while the placer repairs
+# timing, because a tree that it buffers for the spread-out placement is kept (run E, 5,477 buffers for
+# 14,744 pins), and repaired once the cells have settled (about 1,100 in a trial on run E's placement).
+set scan_enable_nets [get_nets -of_objects [get_ports scan_en]]
+set_dont_touch $scan_enable_nets
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+unset_dont_touch $scan_enable_nets
 foreach inst $ring_registers {
   $inst setPlacementStatus PLACED
 }

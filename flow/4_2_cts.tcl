@@ -215,14 +215,14 @@ estimate_parasitics -placement
 # the registers' mean arrivals under different gates. Delay buffers ahead of each early gate, and ahead of
 # each ungated register, bring every gate's registers to the latest gate's mean. Each macro is set 50 ps
 # ahead of that at SS (about 30 ps at FF). The control tree is brought to the core mean, since paths
-# between the two clocks are timed, and so is the ring tree, since shift runs all three on one tester
-# clock. Three passes take up the rounding of the first.
+# between the two clocks are timed. The ring tree keeps its own insertion. Delayed to the core mean (run F,
+# 614 ps at SS), its derated part called for six hold buffers on each ring input, and in shift the lockup
+# latches between the domains take the difference. Three passes take up the rounding of the first.
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set delay_step 18.0
 set macro_lead 50.0
 set delay_count 0
 set ctl_net [[$block findBTerm ctl_clk] getNet]
-set ring_net [[$block findBTerm ring_clk] getNet]
 for {set pass 0} {$pass < 3} {incr pass} {
   lassign [gate_latencies core_clk] core_mean gates ungated
   set target [tcl::mathfunc::max {*}[dict values $gates]]
@@ -259,15 +259,22 @@ for {set pass 0} {$pass < 3} {incr pass} {
     insert_delay_after $ctl_net $count [incr delay_count]
     incr added $count
   }
-  set ring_mean [mean_clock_arrival ring_clk slow]
-  set count [expr {int(($target - $ring_mean) / $delay_step + 0.3)}]
-  if {$count > 0} {
-    insert_delay_after $ring_net $count [incr delay_count]
-    incr added $count
-  }
-  puts [format "cts: pass %d, ctl mean %.1f ps, ring mean %.1f ps, %d delay buffers added" $pass $ctl_mean \
-    $ring_mean $added]
+  puts [format "cts: pass %d, ctl mean %.1f ps, %d delay buffers added" $pass $ctl_mean $added]
   detailed_placement
+  estimate_parasitics -placement
+}
+
+# Move the outliers
+# A register more than 25 ps from its gate's mean moves to the nearest leaf within 80 um whose registers
+# arrive within 8 ps of that mean. The reach is wide because an outlier sits behind wire buffers worth 60 ps
+# or more, against about 15 ps for 80 um of leaf wire. Two rounds take up the first round's changes of load.
+# The moves come before any timing repair, because hold repaired for a register's old clock breaks when it
+# moves (run F, -106.5 ps).
+source flow/clock_outliers.tcl
+for {set round 0} {$round < 2} {incr round} {
+  foreach clock {core_clk ctl_clk ring_clk} {
+    rehang_outliers $clock 25.0 8.0 80.0
+  }
   estimate_parasitics -placement
 }
 

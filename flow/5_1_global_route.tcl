@@ -1,7 +1,7 @@
 # Global route
 
 source flow/common.tcl
-load_stage 4_4_clock_outliers both 1
+load_stage 4_3_cts_repair both 1
 set_routing_layers -signal M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
@@ -65,14 +65,14 @@ save_stage 5_1_global_route
 
 # Report overflow
 # The congestion report lists every overflowing cell. The router writes it only when some cell overflows, so a
-# missing report means none did, as the router's final table above also shows. Overflow does not stop the
-# flow, so that a routed database exists for sign-off, but the detailed route that follows it is expected to
-# leave violations.
+# missing report means none did, as the router's final table above also shows. The database is saved first so
+# that the congestion can be read, and overflow then stops the flow, since the detailed route would leave
+# violations and take hours.
 if {[file exists $flow_dir/5_1_congestion.rpt]} {
   set channel [open $flow_dir/5_1_congestion.rpt]
   set overflow [regexp -all {violation type:} [read $channel]]
   close $channel
-  puts "grt: $overflow overflowing cells in the congestion report"
+  error "grt: $overflow overflowing cells in the congestion report"
 } else {
   puts "grt: no congestion report, so no cell overflows"
 }

@@ -147,6 +147,15 @@ module hje_lane #(
   logic               result_clk;
   logic               waiting_clk;
 
+  // Slot descriptor reset
+  // The descriptor gates take the reset from this register and not from the core reset tree. Their gate
+  // copies lead their registers by a subtree, and the tree's depth left no room for it in their enables.
+  logic               descriptor_reset;
+
+  always_ff @(posedge clk) begin
+    descriptor_reset <= rst;
+  end
+
   // Load the free slot, or the fetch slot when both are free
   assign lane_ready = ~&slot_valid;
   assign load_slot = slot_valid[fetch_slot] ? ~fetch_slot : fetch_slot;
@@ -198,7 +207,7 @@ module hje_lane #(
     // The descriptor has a gate of its own to keep the load enable off its data pins.
     hje_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (load_here | rst),
+      .enable      (load_here | descriptor_reset),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );

@@ -72,16 +72,16 @@ modes = ["shift"]
 output_ns = [0.0, 0.400]
 
 # Scan ports in function
-# Scan carries nothing in function, so the func constraints give these ports the key ports' budgets on core_clk.
+# Scan carries nothing in function, so the func constraints give these ports zero budgets on core_clk.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.0]
 
 # Scan inserted after synthesis
 [[inserted]]

@@ -2,7 +2,7 @@
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set stage [expr {[info exists ::env(ACCOUNT_STAGE)] ? $::env(ACCOUNT_STAGE) : "4_3_cts_repair"}]
-set stages {2_4_pdn 3_1_global_place 3_2_detail_place 4_1_scan_chains 4_2_cts 4_3_cts_repair 4_4_clock_outliers
+set stages {2_4_pdn 3_1_global_place 3_2_detail_place 4_1_scan_chains 4_2_cts 4_3_cts_repair
   5_1_global_route 5_2_detail_route 5_3_eco}
 set stage_index [lsearch -exact $stages $stage]
 if {$stage_index < 1} {
