@@ -21,7 +21,7 @@ set ring_registers [concat \
 # without pulling the lanes into the heap channels. The scan enable net is held while the placer repairs
 # timing, because a tree that it buffers for the spread-out placement is kept (run E, 5,477 buffers for
 # 14,744 pins), and repaired once the cells have settled (about 1,100 in a trial on run E's placement).
-set scan_enable_nets [get_nets -of_objects [get_ports scan_en]]
+set scan_enable_nets [get_nets scan_en]
 set_dont_touch $scan_enable_nets
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 unset_dont_touch $scan_enable_nets
