@@ -179,6 +179,38 @@ same mutant in lanes 0, 1 and 3 fails too. The other eleven runs pass on that co
 ``long_keys`` now runs 16,471 core cycles (1.5 s). Both rows are ``signoff run --only mutants`` at the
 beat gate RTL, before and after the new section.
 
+Slot descriptor reset register
+------------------------------
+
+The slot descriptor gates now take the reset from a lane register (see the specification, section RTL
+freeze). ``signoff run --only lock,design,bench,coverage,mutants`` at 2a937b7 passed all five groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Beat gate RTL
+     - Descriptor reset RTL (2a937b7)
+   * - Mutants, all modules
+     - 29 of 30
+     - 29 of 30
+   * - Mutants, control logic
+     - 20 of 20
+     - 20 of 20
+   * - Lines
+     - 739 of 739
+     - 741 of 741
+   * - Branches
+     - 258 of 258
+     - 258 of 258
+   * - Survivors
+     - 16
+     - 16
+
+The one survivor is mutant 16 again, the staging register file's read enable stuck at 1, which the
+read-data register never passes on (section on the first draw above). The four-state reset simulation
+(``tests/reset_x/run.sh``) passes on the same RTL.
+
 Not checked
 -----------
 
