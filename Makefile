@@ -13,7 +13,7 @@ STAGE_COMMON := flow/common.tcl flow/run_stage.sh
 TIMED_COMMON := $(STAGE_COMMON) $(CONSTRAINTS)
 
 .PHONY: all synth scan floorplan pins pdn global-place detail-place place trial-route \
-	scan-chains clock-tree cts global-route detail-route eco fill gds layout views signoff \
+	scan-chains clock-tree cts global-route detail-route eco fill gds layout views chip-grade signoff \
 	check-placed check-floorplan check-demo ci-flow ci clean-flow
 
 all: trial-route check-placed check-floorplan
@@ -99,6 +99,10 @@ layout: gds
 # Hand-off views
 views: gds
 	flow/views.sh
+
+# Chip-level grade on the block's models
+chip-grade: views
+	bash tests/chip_grade/run.sh build/views
 
 # Sign-off of the routed block
 # The command, the project's own target scripts and the scan shift simulation all run, and the target fails

@@ -145,45 +145,23 @@ derate on the macros in each direction.
 Pins
 ----
 
-The pins on the west and east edges are on M4 and M6 (545 on M4 and 544
-on M6 in run B). Those on the south and north edges are on M5 (531 in run
-B), apart from the three clock pins, which are on M7. The supply pins are
-the M9 straps.
-The block's own pin placement script writes all pin orders, and the LEF
-gives every pin's exact position.
+The pins face the blocks that they connect to. The key and match pins
+are on the south edge, towards the blocks that abut it there, and the
+AXI4-Lite pins are on the north edge, towards the distant control fabric.
+The ring segment passes through from west to east, so ``ring_in`` is on the
+west edge and ``ring_out`` on the east edge. ``ring_out[i]`` is level with
+``ring_in[i]`` and on the same layer (even bits on M4, odd bits on M6), so
+that the ring lines up across abutting engines. The south pins lie in the
+gap between the staging macros and the reorder macro, so that none is
+under a macro. Bus bits run in index order along each edge and layer, with
+bit 0 at the From end of the table below. The supply pins are the M9
+straps.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 44 44
+``make views`` writes the map below from the final database, and stops if
+a pin has no shape, lies off the die's edge or is on a layer other than M4
+to M7 (M9 for the supplies). The LEF gives every pin's exact shape.
 
-   * - Edge
-     - Pins
-     - Order
-   * - South
-     - ``s_key_*``, ``m_match_*``, ``core_clk``, ``core_rst_n``
-     - All in the gap between the staging macros and the reorder macro,
-       east of the centre, three M5 tracks apart, so that none lies under a
-       macro. The key pins come first from the west, then ``core_clk`` on
-       M7, then ``core_rst_n`` and the match pins. Bus bits run in index
-       order.
-   * - North
-     - ``s_axil_*``, ``ctl_clk``, ``ctl_rst_n``, ``ring_clk``,
-       ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - ``ctl_clk`` and the AXI4-Lite pins at the centre, over the register
-       block. ``ring_clk`` over the centre of the ring corridor. Bus bits
-       run in index order.
-   * - West
-     - ``ring_in[543:0]``, ``ring_rst_n``
-     - Over about 40 um from the top of the edge, two tracks apart on M4
-       and M6
-   * - East
-     - ``ring_out[543:0]``
-     - Over about 40 um from the top of the edge, two tracks apart on M4
-       and M6, with ``ring_out[i]`` level with ``ring_in[i]``
-
-The key and match pins face the neighbours that abut the south edge, and
-the ring pins face the ring's neighbours on the west and east. The
-AXI4-Lite pins face the distant control fabric in the north.
+.. include:: pin_map.rst
 
 
 Clocks
@@ -334,12 +312,81 @@ patterns.
 Long-life grade
 ---------------
 
-The block is closed under the ten-year long-life grade, and the grade's
-set-up script comes with it. The script is Tcl and runs on the installed
-ASAP7 kit. It sets the derates (late cells 1.1235 at SS, late clock cells
-1.1235 and late data cells 1.05 at FF, early cells 0.95, nets 5% each way,
-and a further 10% on the macros), the transition limits (75 ps on signal
-nets, 45 ps on clock nets) and the clock routing layers (M6 and M7 above
-the leaf buffers). Source it in the chip-level timing and in the chip's
-flow, so that the paths into and out of the block are timed and repaired
-under the same grade as the block itself.
+The block is closed under the ten-year long-life grade, and the paths into
+and out of it must be timed and repaired under the same grade at the chip
+level. ``integration/hje_chip_grade.tcl`` applies the grade in a chip-level
+OpenROAD or OpenSTA session. It sets the following:
+
+- the end-of-life derates on the chip's own cells and nets (early cells
+  0.95, late clock cells 1.1235, late data cells 1.1235 or 1.05 in the fast
+  role, nets 5% each way, and a further 10% on the kit's SRAM views where
+  the chip uses them)
+- a maximum transition of 75 ps on signal nets and 45 ps on clock nets
+- in an OpenROAD session, clock routing on M6 and M7 for clock nets that
+  drive no register
+
+The block's timing models already carry the grade in their arcs, so the
+script sets a derate of 1.0 on the ``hje`` cell. Never derate it again in
+your own constraints.
+
+Source the script once the session holds its Liberty files, the linked
+design (in OpenROAD, the database) and the chip's clocks. It expects the
+variables below and stops with an error if ``hje_corner`` is missing or
+either variable has an unknown value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Variable
+     - Values
+     - Use
+   * - ``hje_corner``
+     - ``SS``, ``TT``, ``FF``
+     - Required. The session must hold the block's model of that corner
+       (library ``hje_ss``, ``hje_tt`` or ``hje_ff``).
+   * - ``hje_role``
+     - ``slow``, ``typical``, ``fast``
+     - Optional. Chooses the late data derate, 1.05 for ``fast`` and
+       1.1235 otherwise. The default is ``slow`` at SS, ``typical`` at TT
+       and ``fast`` at FF.
+
+For example, at SS, after the ASAP7 cell views of the corner::
+
+    read_liberty views/hje_ss.lib
+    read_verilog chip.v
+    link_design chip
+    read_sdc chip.sdc
+    set hje_corner SS
+    source integration/hje_chip_grade.tcl
+
+The transition limits are converted to the session's time unit, which is
+that of the first Liberty file read (ps for the ASAP7 cells and for the
+block's models, ns for the kit's SRAM views). Your own constraints are
+read in that unit too, so read first a Liberty file in the unit that they
+are written in.
+
+OpenSTA checks no clock pin against the 45 ps clock limit. Compare the
+transitions at the block's clock pins, and at the chip's own clock pins,
+with 45 ps separately (for example with each pin's ``slew_max``). The
+``core_clk`` pin takes 19.7 fF, so it needs a strong driver (a
+``BUFx12f_ASAP7_75t_R`` at the pin gave 31 ps at SS on run B's model, without
+wire).
+
+The router keeps to M6 and M7 only the clock nets that reach no register
+clock pin. The block's clock pins are register clock pins in its models, so
+the net into each of them keeps the signal layers. Drive each clock pin
+from a buffer placed at the pin, so that the clock reaches that buffer on
+M6 and M7.
+
+The block's port budgets count from the clock's arrival at its own
+registers, which lies the block's insertion delay after its clock pin (the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each model).
+Your clock tree must clock the registers at the block's ports that much
+later than the block's pins. Under the grade's early and late derates the
+hold margin at FF is small on the AXI4-Lite and key ports, and the setup
+slack there allows hold repair on the data side.
+
+``tests/chip_grade/run.sh`` times a small top with one ``hje`` under the
+script at SS, TT and FF. Give it the folder that holds ``hje.lef`` and the
+three models (by default ``build/views``).

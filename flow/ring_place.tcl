@@ -5,9 +5,11 @@
 # stage-2 registers (ring_out) at the east end, beside ring_out, so that each port path is short and the span
 # between the stages is one ring period with repeaters. Left to itself the placer put both stages together near
 # the middle (run D: stage 1 at x = 140 to 238 um, stage 2 at 153 to 250 um). Each register is put in the rows
-# beside the port pins, four to a row and 4 um apart, and held for global placement only, so that later
-# legalization may move it. Six to a row at 0.7 um apart packed stage 1 with its hold buffers into 12 um, and
-# global route overflowed there (run F, 1,279 of 1,319 overflowing cells).
+# beside the port pins, four to a row and 4 um apart from 8 um inside the core's edge, and held for global
+# placement only, so that later legalization may move it. Six to a row at 0.7 um apart packed stage 1 with its
+# hold buffers into 12 um, and global route overflowed there (run F, 1,279 of 1,319 overflowing cells). From
+# 3 um inside the edge, the port buffers, reset gates and hold buffers filled the edge's first gcells, and 38
+# of them overflowed (run G).
 proc place_ring_stage {block pattern port_pattern edge} {
   set core [$block getCoreArea]
   set tech [[ord::get_db] getTech]
@@ -38,7 +40,7 @@ proc place_ring_stage {block pattern port_pattern edge} {
   }
   set entries [lsort -integer -decreasing -index 1 $entries]
   set per_row 4
-  set margin [expr {round(3.0 * $units)}]
+  set margin [expr {round(8.0 * $units)}]
   set index 0
   foreach entry $entries {
     set inst [lindex $entry 0]
