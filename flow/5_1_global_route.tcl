@@ -33,9 +33,36 @@ file delete $flow_dir/5_1_congestion.rpt
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $flow_dir/5_1_congestion.rpt
 
-# Repair
-# Slew and timing repair on routed parasitics is left out. At this size repair_design ran over 20 minutes
-# without finishing its first pass, so the repairs made after the clock tree stand.
+# Stop on overflow
+# The router writes the congestion report only when some cell overflows. The database is saved first so that
+# the congestion can be read, and overflow then stops the flow, since the detailed route would leave
+# violations and take hours.
+proc stop_on_overflow {} {
+  global flow_dir
+  if {![file exists $flow_dir/5_1_congestion.rpt]} {
+    puts "grt: no congestion report, so no cell overflows"
+    return
+  }
+  set channel [open $flow_dir/5_1_congestion.rpt]
+  set overflow [regexp -all {violation type:} [read $channel]]
+  close $channel
+  save_stage 5_1_global_route
+  error "grt: $overflow overflowing cells in the congestion report"
+}
+stop_on_overflow
+
+# Repair on global route parasitics
+# Setup read 145 ps worse on global route parasitics than on placement ones (run G, -249.3 against -104.3 ps),
+# on weak drivers of nets that the router took a long way on the thin layers. Bounded at 500 iterations, a setup
+# repair on run G's routes took 8 minutes and left -97.9 ps. Hold is repaired after it (802 buffers there), and
+# the moved cells are legalized and their nets routed again, which left -103.6 ps and 1.2 ns of TNS.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations 500
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion.rpt
+stop_on_overflow
 
 # Check antennas
 # The ASAP7 technology LEF has no antenna rules and the platform no diode cell, so there is nothing to repair.
@@ -62,17 +89,3 @@ report_flavors route
 # Connect the new cells' supplies
 global_connect
 save_stage 5_1_global_route
-
-# Report overflow
-# The congestion report lists every overflowing cell. The router writes it only when some cell overflows, so a
-# missing report means none did, as the router's final table above also shows. The database is saved first so
-# that the congestion can be read, and overflow then stops the flow, since the detailed route would leave
-# violations and take hours.
-if {[file exists $flow_dir/5_1_congestion.rpt]} {
-  set channel [open $flow_dir/5_1_congestion.rpt]
-  set overflow [regexp -all {violation type:} [read $channel]]
-  close $channel
-  error "grt: $overflow overflowing cells in the congestion report"
-} else {
-  puts "grt: no congestion report, so no cell overflows"
-}

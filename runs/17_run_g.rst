@@ -1,0 +1,146 @@
+Run G: run F's causes fixed, to global route
+============================================
+
+Run G is the flow at 2a937b7 and aa85b44 from synthesis, in ``build/flowG``. It carries the fixes that run F's
+reports called for (``runs/15_run_f.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Run F's cause
+   * - The slot descriptor gates take the reset from a register of the lane (specification, section RTL
+       freeze)
+     - Reset in the enables of gate copies that lead their registers, -150.2 ps
+   * - ``scan_in`` and ``scan_out`` have zero ``func`` budgets
+     - 450 ps ``scan_out`` budget from chain ends across the die, -242.1 ps
+   * - The flow times links into ``SI`` pins over five periods, the shift period
+     - Repair started from -429.7 ps on a ring scan link that no functional path uses
+   * - The ring tree keeps its own insertion delay
+     - Delayed to the core mean (614 ps), its derated part called for six hold buffers a ring input
+   * - The outlier moves run in the clock stage, ahead of every repair
+     - Moves after hold repair broke hold by 106.5 ps
+   * - Ring stages four to a row, 4 um apart, in the rows beside their pins
+     - Six to a row at 0.7 um, 1,279 of 1,319 overflowing gcells at the west end
+   * - The ring's reset synchronizer is placed halfway along the corridor
+     - From the west edge it reached the east end 185.2 ps late
+   * - ``scan_en`` is held during timing-driven placement and repaired after it
+     - 5,477 buffers on the scan enable tree
+   * - Register file grid and M8 at 5.4 um (``runs/14_ir_drop.rst``)
+     - Static drop of 1.27% at the staging register files
+   * - Global route overflow stops the flow
+     - Run F's detailed route was started on an overflowing route
+
+Results
+-------
+
+Synthesis gave 52,000 cells with 14,414 flip-flops. The four lanes' descriptor reset registers were merged
+into one. Detailed placement ended at -2.86 ps with ideal clocks. Sixteen chains of 900 or 901 flip-flops
+were stitched, with two lockup latches.
+
+The clock stage balanced 327 gates and moved 50 ``core_clk``, 1 ``ctl_clk`` and 18 ``ring_clk`` registers
+onto nearer leaves::
+
+   cts: pass 0, core mean 555.6 ps, gate means 456.4 to 629.3 ps over 327 gates
+   cts: core_clk at slow, 13234 registers, min 619.0, 5% 638.5, median 648.2, 95% 657.6, max 728.1 ps
+   cts: ctl_clk at slow, 92 registers, min 626.7, 5% 626.8, median 646.7, 95% 654.8, max 709.9 ps
+   cts: ring_clk at slow, 1090 registers, min 239.2, 5% 240.2, median 243.5, 95% 247.3, max 271.5 ps
+
+The 68 ``core_clk`` registers that stay more than 25 ps from their gate's mean are beat registers (bits 134
+to 152 of each lane's two beat registers) that stand up to 130 um from the rest of their gate copy's
+registers. The gate split cuts a gate's registers in halves along the wider side of their spread, and these
+registers end in a copy whose other registers lie in another cluster. The latest register arrives 80 ps
+after the mean.
+
+.. list-table:: SS setup and FF hold, flow's own reports
+   :header-rows: 1
+
+   * - Figure
+     - Run F
+     - Run G
+   * - After the tree's repair, WNS
+     - -223.3 ps (-243.0 ps after the outlier stage)
+     - -104.3 ps
+   * - After the tree's repair, TNS
+     - -9.02 ns
+     - -4.30 ns
+   * - After the tree's repair, worst hold
+     - -11.7 ps (-106.5 ps after the outlier stage)
+     - -6.5 ps
+   * - Cells, taps and end caps not counted
+     - 104,184
+     - 99,566
+   * - Hold buffers inserted after the tree
+     - not recorded
+     - 9,247
+   * - SLVT share
+     - 6.9%
+     - 5.5%
+   * - Stage time, repair after the tree
+     - 53 min
+     - 22 min
+   * - Global route, overflowing gcells
+     - 1,319
+     - 38
+   * - Global route, WNS and TNS
+     - -246.1 ps, -40.4 ns
+     - -249.3 ps, -14.3 ns
+   * - Global route, worst hold
+     - -92.3 ps
+     - -86.4 ps
+
+The ring reset now meets with 163.4 ps to spare, and the ring inputs' hold is met after repair.
+
+Two faults stopped run G at global route. The SI multicycle in the flow constraints also covered the lockup
+link from ``core_clk`` into ``ctl_clk``, where it moved the hold check to 4 ns. The repair after the tree
+then met that check with about 3.2 ns of hold buffers (a timing session on the database with the corrected
+constraints reads +4,226 ps of hold slack on ``scan_lockup_0`` into ``u_csr.aw_word[1]``), which would fail
+shift setup at sign-off. The multicycle now covers only links within ``core_clk`` and within ``ring_clk``.
+Second, 38 gcells overflowed, all in the first gcell column inside the west edge (x = 5.1 um, y = 177 to
+198 um), where 239 reset gates, 426 port and hold buffers and 88 stage-1 registers stood within 6 um of the
+edge. The ring stages now start 8 um inside the edge. Both fixes are in 7905c3f, and run H reruns from
+placement with them.
+
+Setup on global route parasitics
+--------------------------------
+
+Global route read setup 145 ps worse than placement parasitics did. The worst path, from
+``u_bucket.lookup_tag[3]`` to ``u_bucket.probe_candidate[0]``, has a BUFx3 at 241 ps and an OR5x1 at 325
+ps on nets that the router took a long way on the thin layers. A setup repair on a copy of run G's routed
+database reached -112.8 ps within 230 iterations (about 4 minutes) and -100.0 ps after 1,200, where the
+pipe gate enables of the lanes and the bucket's candidate select remained. The global route stage now
+repairs setup, bounded at 500 iterations, and hold on global route parasitics, then legalizes and routes the
+moved cells again. The same steps on another copy took 10 minutes and gave:
+
+.. list-table:: Run G's global route, SS setup and FF hold
+   :header-rows: 1
+
+   * - Figure
+     - Before repair
+     - Setup repair
+     - Hold repair and routing again
+   * - WNS
+     - -249.3 ps
+     - -97.9 ps
+     - -103.6 ps
+   * - TNS
+     - -14.3 ns
+     - not reported
+     - -1.21 ns
+   * - Worst hold
+     - -86.4 ps
+     - not reported
+     - -1.8 ps
+   * - Design area
+     - 43,373 um2
+     - not reported
+     - 43,434 um2 (57%)
+
+Hold repair inserted 802 buffers for 809 endpoints.
+
+Not run
+-------
+
+Run G was not routed in detail, and no sign-off check ran on it. Its global route stage ran to its end after
+``make`` had been stopped, so it has no key file.
