@@ -24,18 +24,21 @@ if {[llength $lockup_outputs] > 0} {
 
 # Scan links
 # A scan flip-flop's SI pin is selected only while scan_en is 1, which happens only in shift, where every
-# clock is the tester's 5 ns clock. Within core_clk and within ring_clk the flow times the links over five
+# clock is the tester's 5 ns clock. Into core_clk and ring_clk registers the flow times the links over five
 # periods, which sign-off's shift mode matches or exceeds, and keeps their hold check at the launch edge. The
-# lockup links between domains keep the exceptions above, and ctl_clk's period leaves its links single-cycle.
+# link out of the ctl_clk lockup latch into the ring keeps the false paths above, which take precedence. The
+# exception names its pins only, because one that also names a clock is carried in the tag of every path that
+# the clock launches, and the tree's arrival report then spent over 40 minutes printing its 14,000 pins (run H,
+# first start).
+set scan_data_pins {}
 foreach clock {core_clk ring_clk} {
-  set scan_data_pins {}
   foreach pin [all_registers -clock $clock -data_pins] {
     if {[string match */SI [get_full_name $pin]]} {
       lappend scan_data_pins $pin
     }
   }
-  if {[llength $scan_data_pins] > 0} {
-    set_multicycle_path -setup 5 -from [get_clocks $clock] -to $scan_data_pins
-    set_multicycle_path -hold 4 -from [get_clocks $clock] -to $scan_data_pins
-  }
+}
+if {[llength $scan_data_pins] > 0} {
+  set_multicycle_path -setup 5 -to $scan_data_pins
+  set_multicycle_path -hold 4 -to $scan_data_pins
 }

@@ -1,8 +1,12 @@
 # Clock gate split after global placement
 
-# Cut a list of sinks in halves along its wider side until each part holds at most size
+# Cut a list of sinks along its wider side until each part holds at most size
+# A part is cut at the widest gap along that side where the gap exceeds 20 um and leaves at least four sinks on
+# each side, even when it is small enough, and otherwise in halves. Cut only in halves, a gate copy could keep
+# two clusters 120 um apart, and its far cluster arrived up to 80 ps after the gate's mean (run G).
 proc bisect_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
+  set count [llength $sinks]
+  if {$count < 2} {
     return [list $sinks]
   }
   set xs {}
@@ -13,10 +17,27 @@ proc bisect_sinks {sinks size} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [bisect_sinks [lrange $sorted $half end] $size]]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+
+  # Find the widest gap
+  set gap 0
+  set cut 0
+  for {set index 4} {$index <= $count - 4} {incr index} {
+    set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $index
+    }
+  }
+  if {$gap <= 20000} {
+    if {$count <= $size} {
+      return [list $sinks]
+    }
+    set cut [expr {$count / 2}]
+  }
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [bisect_sinks [lrange $sorted $cut end] $size]]
 }
 
 # Find the centre of a group of sinks
