@@ -48,11 +48,12 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 | `bash tests/run_bench.sh` | The twelve testbench runs in Verilator, with the reference model's own checks |
 | `make place` | Synthesis, scan flip-flops, floorplan, pins, power grid and placement, each stage saved in `build/flow` |
 | `make trial-route` | A trial global route of the placed design, for the congestion map |
-| `make cts` | Scan chain stitching, clock trees with their balance, and timing repair after the tree; `make clock-outliers` then moves registers that arrive far from their gate's mean |
-| `make global-route`, `make detail-route`, `make gds` | Global route, detailed route, fill and the final database, and the GDS |
+| `make cts` | Scan chain stitching, clock trees with their balance and the moves of registers that arrive far from their gate's mean, then timing repair after the tree |
+| `make global-route`, `make detail-route`, `make gds` | Global route with setup and hold repair on its parasitics (overflow stops it), detailed route, fill and the final database, and the GDS |
 | `make eco` | Hold and setup repair on the routed database with extracted parasitics, rerouting only the changed nets, with antenna repair; fill reads its database |
 | `make signoff` | Everything above to the GDS, then `signoff run`, the project's target scripts (`scripts/targets/run_all.sh`) and the scan shift simulation (`tests/scan_shift/run.sh`) |
 | `make views` | Hand-off views of the routed block: GDS, LEF, a Liberty model per corner (each written in its own session), netlist, SPEF and SDC, in `build/views` |
+| `make chip-grade` | The grade's chip-level set-up script (`integration/hje_chip_grade.tcl`) sourced in a small top that times the block's models at SS, TT and FF |
 | `bash tests/targets_bad/run.sh DB.odb` | Each target script run on a bad copy of a database, to show that it fails |
 
 Every stage reruns when the content of its inputs changes. `build/` is a work folder and can be a link to a cache folder.
@@ -68,6 +69,7 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 | `constraints/` | SDC for the `func` and `shift` modes, the flow's own SDC, and the long-life grade script |
 | `flow/` | Synthesis settings and the project's own Tcl stages |
 | `scripts/` | The floorplan check, the target checks that sign-off does not make, and the layout picture |
+| `integration/` | The long-life grade's set-up script for chip-level sessions |
 | `signoff/` | The sign-off configuration and the specification's limits |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | The table of runs and the records of runs that decided something |
