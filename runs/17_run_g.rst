@@ -1,5 +1,5 @@
-Run G: run F's causes fixed, to global route
-============================================
+Runs G and H: run F's causes fixed
+==================================
 
 Run G is the flow at 2a937b7 and aa85b44 from synthesis, in ``build/flowG``. It carries the fixes that run F's
 reports called for (``runs/15_run_f.rst``):
@@ -139,8 +139,72 @@ moved cells again. The same steps on another copy took 10 minutes and gave:
 
 Hold repair inserted 802 buffers for 809 endpoints.
 
+Run H
+-----
+
+Run H is the flow at 58be8c0 in ``build/flowH``. Its synthesis is run G's, and its later stages ran anew. Its first start stalled in the clock
+stage for over 40 minutes without a line of output. A stack trace showed OpenSTA printing the multicycle
+exception's 14,000 pins for the tag of every path: an exception with a clock in ``-from`` is carried in the
+tag of each path that the clock launches. The multicycle now names the SI pins only, those into ``core_clk`` and ``ring_clk`` registers, and the ring link out of the ``ctl_clk`` lockup
+latch keeps its false path, which takes precedence. The same commit changed the gate split to cut a gate's
+registers at the widest gap over 20 um before halving them, which gave 231 gate copies instead of 199.
+
+.. list-table:: Runs G and H, flow's own reports (SS setup, FF hold)
+   :header-rows: 1
+
+   * - Figure
+     - Run G
+     - Run H
+   * - Placed WNS, ideal clocks
+     - -2.86 ps
+     - -14.49 ps
+   * - ``core_clk`` register arrivals at SS after the tree
+     - 619.0 to 728.1 ps (109 ps), mean 648.6
+     - 545.2 to 616.8 ps (72 ps), mean 564.9
+   * - ``core_clk`` registers left more than 25 ps from their gate's mean
+     - 68
+     - 7
+   * - ``ctl_clk`` mean against ``core_clk`` mean
+     - -3.1 ps
+     - +4.7 ps
+   * - ``ring_clk`` arrivals at SS
+     - 239.2 to 271.5 ps
+     - 237.1 to 270.8 ps
+   * - Gate drivers more than 2 um from their gate
+     - 4
+     - 4
+   * - After the tree's repair: WNS, TNS, worst hold
+     - -104.3 ps, -4.30 ns, -6.5 ps
+     - -21.8 ps, -0.12 ns, -2.0 ps
+   * - Hold buffers after the tree
+     - 9,247
+     - 6,534
+   * - Cells after the tree's repair (taps and end caps not counted), utilization
+     - 99,566, 57%
+     - 95,856, 56%
+   * - SLVT share
+     - 5.5%
+     - 5.4%
+   * - Global route overflow
+     - 38 gcells
+     - none
+   * - Global route before its repair: WNS
+     - -249.3 ps
+     - not printed (the stage repairs first)
+   * - Global route after its repair: WNS, TNS, worst hold
+     - -103.6 ps, -1.21 ns, -1.8 ps (trial on a copy)
+     - -14.0 ps, -0.11 ns, -0.7 ps
+   * - Hold buffers added at global route
+     - 802 (trial)
+     - 303
+
+Run H's worst setup path at global route is the bucket's tag compare into ``u_bucket.probe_candidate[1]``
+(-14.0 ps). The global route stage's own report still lists 1,677 pins over the 75 ps transition limit
+(median 86.7 ps, 90th percentile 132 ps), and 461 were over after the tree's repair on placement parasitics.
+The routed repair stage (``make eco``) repairs setup and hold but not transitions.
+
 Not run
 -------
 
 Run G was not routed in detail, and no sign-off check ran on it. Its global route stage ran to its end after
-``make`` had been stopped, so it has no key file.
+``make`` had been stopped, so it has no key file. Run H's detailed route started at 21:13 UTC.

@@ -438,6 +438,10 @@ proc root_unit {inst} {
       return $best
     }
   }
+  # A repeater between a clock port and the root of its tree drives only tree buffers, which have no unit.
+  if {$kind eq "port" && $root in {core_clk ctl_clk ring_clk}} {
+    return "clock ports"
+  }
   error "buffer_account: no unit can be found for [$inst getName] (chain from $kind [expr {$kind eq "inst" ? [$root getName] : $root}])"
 }
 
