@@ -19,6 +19,11 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | place-F | fb19d95 | detailed placement, ring stages at the corridor's ends | -3.2 | -0.0044 | | | | 41,718 design area, 55% (83,778 cells) | [run F](15_run_f.rst) |
 | cts-F | fb19d95 (flow at 0e860e6) | clock tree, repair and clock outliers | -243 | -8.25 | -106.5 (FF) | | | 43,638 design area, 57% (104,184 cells) | [run F](15_run_f.rst) |
 | grt-F | fb19d95 (flow at 0e860e6) | global route | -246 | -40.4 | -92.3 (FF) | 1,319 cells, 9,170 (ring stage 1 at the west end) | | | [run F](15_run_f.rst) |
+| cts-G | 2a937b7 (flow at aa85b44) | clock tree and repair | -104.3 | -4.30 | -6.5 (FF) | | | 43,373 design area, 57% (99,566 cells) | [runs G and H](17_run_g.rst) |
+| grt-G | 2a937b7 (flow at aa85b44) | global route, no repair | -249.3 | -14.3 | -86.4 (FF) | 38 gcells at the west edge | | | [runs G and H](17_run_g.rst) |
+| place-H | 2a937b7 (flow at 58be8c0) | detailed placement | -14.5 | -0.14 | | | | 41,537 design area, 54% | [runs G and H](17_run_g.rst) |
+| cts-H | 2a937b7 (flow at 58be8c0) | clock tree and repair | -21.8 | -0.12 | -2.0 (FF) | | | 43,117 design area, 56% (95,856 cells) | [runs G and H](17_run_g.rst) |
+| grt-H | 2a937b7 (flow at 58be8c0) | global route and its repair | -14.0 | -0.11 | -0.7 (FF) | none | | 43,134 design area, 56% | [runs G and H](17_run_g.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
