@@ -203,8 +203,63 @@ Run H's worst setup path at global route is the bucket's tag compare into ``u_bu
 (median 86.7 ps, 90th percentile 132 ps), and 461 were over after the tree's repair on placement parasitics.
 The routed repair stage (``make eco``) repairs setup and hold but not transitions.
 
+Detailed route of run H
+-----------------------
+
+The detailed route started at 21:13 UTC on 8 threads, alone on the machine apart from the trials below. Its
+first pass took 53 minutes and left 40,547 violations, most of them on M2::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    579      0    173      0    194      0     98      0
+   EOL                  0   2077      0    669      0    493      0     39      0     15      0      3
+   Metal Spacing       19   1145      0   2284      0    816      0     69      0    123      0     22
+   Recheck             24   3583      0   2592      0    888      0    302      0    155      0     14
+   Short                0   5812    255   1434     39   1269     29     98     40    586     22     82
+   eolKeepOut           0   9228      0   2357      0   2598      0    219      0     88      0     15
+   [INFO DRT-0267] cpu time = 06:40:45, elapsed time = 00:53:04, memory = 35121.96 (MB), peak = 37358.52 (MB)
+
+The router wrote no report after the first pass despite ``-drc_report_iter_step 1``, so the first pass's
+violations could not be placed by ``scripts/reports/drc_places.tcl``. The second pass was at 60% with 23,737
+violations at 22:52 UTC. The route had not ended when this record was written.
+
+Transitions in the routed repair
+--------------------------------
+
+The routed repair stage repairs hold and setup, not transitions. Trials on copies of run H's global route
+database, on global route parasitics and not on extracted ones, tried a slew repair first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Pins over 75 ps
+     - WNS
+     - TNS
+     - Worst hold
+   * - None (global route stage's report)
+     - 1,677
+     - -14.0 ps
+     - -0.11 ns
+     - -0.7 ps
+   * - Slew repair at 5% margin alone (330 s, 1,554 buffers in 841 nets)
+     - 144
+     - -103.7 ps
+     - -6.36 ns
+     - -0.7 ps
+   * - The same, then the routed repair stage's hold and setup repair (677 s)
+     - 177
+     - -100.5 ps
+     - -0.71 ns
+     - -10.4 ps
+
+A slew repair followed by a setup repair over 50% of the violating endpoints stopped inside the global
+router with ``GRT-0228`` (an edge's usage of 65,533 against a limit of 3,300). One at no margin followed by a
+setup repair bounded at 600 iterations had not ended after 45 minutes. The path that the slew repair slows
+by 90 ps has not been read, so the routed repair stage is unchanged.
+
 Not run
 -------
 
 Run G was not routed in detail, and no sign-off check ran on it. Its global route stage ran to its end after
-``make`` had been stopped, so it has no key file. Run H's detailed route started at 21:13 UTC.
+``make`` had been stopped, so it has no key file. Run H's detailed route, the routed repair, fill, GDS,
+sign-off, the target scripts and the scan shift simulation have not ended on run H.
