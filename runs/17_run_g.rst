@@ -254,8 +254,15 @@ database, on global route parasitics and not on extracted ones, tried a slew rep
 
 A slew repair followed by a setup repair over 50% of the violating endpoints stopped inside the global
 router with ``GRT-0228`` (an edge's usage of 65,533 against a limit of 3,300). One at no margin followed by a
-setup repair bounded at 600 iterations had not ended after 45 minutes. The path that the slew repair slows
+setup repair bounded at 600 iterations had not ended after 45 minutes and was stopped. The path that the slew repair slows
 by 90 ps has not been read, so the routed repair stage is unchanged.
+
+Checks on the placed database
+-----------------------------
+
+The checks of ``make ci-flow`` (``check-placed`` for both modes and ``check-floorplan``) pass on run H's
+global placement, and ``signoff run --early`` on it passes lock, placement, constrained and sdc (24 of 24
+items, with the scan ports' zero ``func`` budgets).
 
 Not run
 -------
