@@ -130,3 +130,16 @@ reason = "a scan chain's last flip-flop drives scan_out, which carries nothing i
 
 [power]
 workload = "test=workload"
+
+# Committed hand-off views, compared with the ones that 'make views' has just built from the final database
+[[rebuilt]]
+committed = "views/hje.lef"
+built = "build/views/hje.lef"
+
+[[rebuilt]]
+committed = "views/hje_*.lib"
+built = "build/views/hje_*.lib"
+
+[[rebuilt]]
+committed = "doc/pin_map.rst"
+built = "build/views/pin_map.rst"
