@@ -1,4 +1,8 @@
 # Timing repair on the routed design
+# The repair runs in this session and the routing of the changed nets in a session of its own
+# (flow/5_3_eco_route.tcl). In one session, with the extracted parasitics and the timing graph still held,
+# the router passed 46 GB at 20% of its first pass and the kernel ended it (run H, 49.0 GB resident); the
+# full detailed route alone peaked at 37.4 GB on 8 threads.
 
 source flow/common.tcl
 load_stage 5_2_detail_route both 1
@@ -82,41 +86,6 @@ foreach net [$block getNets] {
 puts "eco: $changed nets changed"
 global_route -end_incremental
 
-# Route the changed nets
-set_thread_count 8
-detailed_route \
-  -output_drc $flow_dir/5_3_eco_drc.rpt \
-  -or_seed 42 \
-  -droute_end_iter 20 \
-  -verbose 1
-
-# Repair antennas on the rerouted nets
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -or_seed 42 -verbose 1
-}
-check_antennas -report_file $flow_dir/5_3_antennas.log
-global_connect
-
-# Report on the new wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_3_eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_3_eco_after.spef
-}
-puts "eco: after repair"
-report_design_area
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -format full_clock_expanded -digits 1
-report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
-report_flavors eco
-
-# Save, then judge
-save_stage 5_3_eco
-set channel [open $flow_dir/5_3_eco_drc.rpt]
-set violations [regexp -all {violation type:} [read $channel]]
-close $channel
-puts "eco: $violations routing violations left in $flow_dir/5_3_eco_drc.rpt"
+# Save for the routing session
+# The changed nets keep their new global routes as guides in the database.
+save_stage 5_3_eco_repaired
