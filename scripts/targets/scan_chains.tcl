@@ -19,7 +19,8 @@ proc master_kind {master} {
   set kind other
   if {[regexp {^(DFF|SDF)} $name]} {
     set kind flop
-  } elseif {[regexp {^DLLx1_ASAP7_75t_} $name]} {
+  } elseif {[regexp {^DLLx[0-9]+_ASAP7_75t_} $name]} {
+    # The stitching places DLLx1, and timing repair may size it up (DLLx3 in run Hr).
     set kind lockup
   } elseif {[regexp {^ICG} $name]} {
     set kind gate
