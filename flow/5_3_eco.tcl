@@ -40,6 +40,73 @@ foreach net [$block getNets] {
   }
 }
 
+# Slew repair that keeps timing
+# repair_design buffers a net for slew and capacitance with the smallest buffers that meet the limit, without
+# regard to timing. On run H's global routes (a trial outside the flow, margins 0) it took setup from -14.0 to
+# -102.1 ps, with a chain of five BUFx2 and BUFx3 on the long write-data wire into a bucket macro.
+# On the routed database its buffer trees must come from placement: from the global routes it stopped with
+# RSZ-0074 on a net whose route reached 1 of its 15 pins (run H). Here the nets whose driver has no
+# more than GUARD ps of setup slack are held (dont_touch) while repair_design mends the rest, and setup repair
+# then wins back what the new buffers cost. Held nets are tried again in the next round, after setup repair has
+# moved their slack. Clock nets are left to the tree's own repair.
+
+# The nets with a slew or capacitance violation, by name
+proc slew_violating_nets {report} {
+  report_check_types -max_slew -max_capacitance -violators -format end > $report
+  set channel [open $report]
+  set names {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {$net ne ""} {
+        dict set names [get_full_name $net] 1
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
+# One round: hold the tight nets, repair the rest, win setup back
+# Returns the number of violating signal nets before the round.
+proc repair_slew_round {guard report} {
+  set held {}
+  set free 0
+  set clock_nets 0
+  set names [slew_violating_nets $report]
+  foreach name $names {
+    set net [get_nets $name]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      # A net driven by a port has no cell to buffer after; it is held like a tight one.
+      lappend held $net
+      continue
+    }
+    set driver [lindex $drivers 0]
+    if {[sta::is_clock $driver]} {
+      incr clock_nets
+      continue
+    }
+    if {[get_property $driver slack_max] > $guard} {
+      incr free
+    } else {
+      lappend held $net
+    }
+  }
+  puts "slew: [llength $names] nets over, $clock_nets on clocks, $free with more than $guard ps of setup slack\
+    repaired, [llength $held] held"
+  foreach net $held {
+    set_dont_touch $net
+  }
+  repair_design -slew_margin 0 -cap_margin 0
+  foreach net $held {
+    unset_dont_touch $net
+  }
+  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20
+  report_worst_slack -max
+  return [expr {[llength $names] - $clock_nets}]
+}
+
 # Repair hold, then setup
 # Hold is repaired at the fast corner on the extracted parasitics. Setup repair then keeps the hold slack
 # that it finds.
@@ -50,6 +117,23 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin 0 -max_buffer_percent 20
 repair_timing -setup -repair_tns 0 -max_passes 20
+
+# Repair slew in rounds, then hold again
+# The changed nets are estimated from placement (Steiner trees) and the others keep their extracted
+# parasitics, read again after the estimate. On run H's routed database (build/eco_trial/slew10.tcl, before
+# the changed nets were routed) the rounds took the nets over the slew or capacitance limit from 1,701 to
+# 174, 41 of them clock nets, with setup met and hold at -8.8 ps; the hold repair after them has not run
+# yet.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_3_eco_before.spef
+}
+foreach guard {60 30 15 5} {
+  repair_slew_round $guard $flow_dir/5_3_slew_$guard.rpt
+}
+repair_timing -hold -hold_margin 0 -max_buffer_percent 20
+puts "eco: [llength [slew_violating_nets $flow_dir/5_3_slew_repaired.rpt]] nets over the slew or capacitance\
+  limit before routing"
 
 # Legalize the new and resized cells
 # Every other cell is locked, so that legalization moves no routed cell.
