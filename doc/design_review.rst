@@ -61,7 +61,9 @@ architecture gets the same review and adds its rows here.
        pitch is widened as far as the drop allows, or one bus moves to M4
        in the lane band.
      - Congestion map of the first global route at the chosen ``LANES``,
-       recorded in the run records
+       recorded in the run records.
+       Routed with four lanes (run Hr, ``runs/18_run_h_route.rst``): global
+       route without overflow, detailed route with no violation left.
    * - R5
      - At FF only the 7% on the capture clock was applied. A hold path
        with 100 ps of non-common clock on each side needs about 18 ps of
@@ -70,7 +72,10 @@ architecture gets the same review and adds its rows here.
      - high
      - At FF late clock cells get 1.1235 and late data cells 1.05, early
        cells 0.95, nets 5% and macros a further 10%.
-     - Sign-off timing at SS and FF, with the grade script read in both
+     - Sign-off timing at SS and FF, with the grade script read in both.
+       Routed (run Hr): sign-off's corners check passes (11 of 11) with the
+       grade script read at SS, TT and FF; setup and hold misses are listed in
+       ``signoff/pending``.
    * - R6
      - A 32-byte key built as one beat and probed as two beats with an empty
        second beat has the same length but hashes one more beat, so the
@@ -94,7 +99,11 @@ architecture gets the same review and adds its rows here.
      - Project shift timing script (see S1) and the project's scan shift
        simulation through every chain. Open: after the tree the shift
        hold still misses by 124 ps at SS and 93 ps at FF (run 08),
-       because the core's arrival spread exceeds a scan link's delay
+       because the core's arrival spread exceeds a scan link's delay.
+       Routed without the routed repair (run Hr): shift hold -243.8 ps at SS
+       and -154.1 ps at FF, now on the ring output ports, whose shift budgets
+       refer to the mean tester clock arrival while the ring launches about
+       400 ps earlier.
    * - R8
      - A cut beside dispatch is crossed by heap write data, staging read
        data and beat 0 (768 wires) plus about 100 control wires, 85% of the
@@ -128,7 +137,9 @@ architecture gets the same review and adds its rows here.
      - Every ring register lies within 40 ps of the ring's mean.
      - Project skew script per domain, after clock tree synthesis and
        after routing. After the tree every ring register lies within
-       6.4 ps of the ring's mean at SS and 3.5 ps at FF (run 08)
+       6.4 ps of the ring's mean at SS and 3.5 ps at FF (run 08).
+       Routed (run Hr): ring registers within 47.0 ps of the ring's mean at SS
+       (over the 40 ps) and 23.1 ps at FF; ring skew 63.7 ps at SS.
    * - R12
      - A macro tap 50 ps early at FF is about 100 ps early at SS, over the
        80 ps skew. A macro on a port path would break the 30 ps port window,
@@ -139,7 +150,10 @@ architecture gets the same review and adds its rows here.
        every corner. The rest of the 50 ps hold comes from path delay and
        at most one delay cell per input. No port goes to a macro pin.
      - Project skew script with macro pins, the project's hold buffer area
-       script, and sign-off's clocks check
+       script, and sign-off's clocks check.
+       Routed (run Hr): the macro pins lead the ``core_clk`` registers by 49.0
+       to 73.8 ps at SS, skew with the macro pins 123.1 ps at SS and 83.2 ps
+       at FF (over 80 ps); hold buffers 3.69% of cell area.
    * - R13
      - An isolated 256-byte probe (9 segments) takes 22 cycles through the
        reorder buffer against 20, and the plan had measured one-beat
@@ -176,6 +190,9 @@ architecture gets the same review and adds its rows here.
        register. Open:
        shift hold misses by 124 ps at SS and 93 ps at FF after the tree
        (run 08).
+       Routed without the routed repair (run Hr): all 14,437 register clock
+       pins reached by the tester clock; shift hold -243.8 ps at SS and -154.1
+       ps at FF on ``ring_out[199]``.
    * - S2
      - A table clear was not ordered against keys, so a build accepted
        before the clear could write its entry after the walk had passed

@@ -2,39 +2,39 @@
 
 The hash join engine is one of the eight string-key join engines of a columnar database accelerator. Build and probe keys of up to 256 bytes arrive on a 256-bit AXI4-Stream port, are normalized and hashed, and are stored in a bucket table of eight 256x64 SRAM banks and a key heap of eight 256x256 banks. Four compare lanes fetch candidate records through a bank-to-lane crossbar and compare them with the probe key segment by segment, and a reorder buffer returns the matching row ID pairs in probe order on a 64-bit AXI4-Stream port. Registers sit on AXI4-Lite at half the core clock, and a 544-bit ring segment of the accelerator's fabric passes through the block on its own clock. The block is hardened flat on ASAP7 with 21 SRAM macros, for 1.0 GHz at SS (0.63 V, 100 C) under a ten-year reliability grade.
 
-**Status: not signed off.** Every sign-off figure is still run B's (RTL of 2782c63, `build/flowB`), which was routed with no router violation, filled, streamed to GDS and run through the whole `signoff run`: 22 checks pass, and setup and hold, transitions, port skew and clock slew, the scan ports' budgets and the static drop fail, each a row in `signoff/pending`. Run H (`build/flowH`, flow of 58be8c0 on the RTL of 2a937b7, `runs/17_run_g.rst`) carries the fixes that run F's reports called for. It reaches global route with no overflow, -14.0 ps of setup and 0.11 ns of TNS at SS and -0.7 ps of hold at FF on global route parasitics, with `core_clk` register arrivals spread over 72 ps after the tree. Its detailed route started at 21:13 UTC and had not finished when this commit was made, so no routed or sign-off figure comes from it yet. RTL was frozen at 2782c63 and changed three times since, at 873e13c for placement timing, at fb19d95 for the beat gate enables and at 2a937b7 for the slot descriptor gates' reset (see the specification, section RTL freeze). The outline is 390.96 x 195.48 um (core). What is open is listed at the end.
+**Status: not signed off.** The latest routed database is run H's detailed route (`build/flowH`, RTL of 2a937b7, flow of 58be8c0, route script of 0482087), routed on 8 threads in 3:05 with no router violation left (`runs/18_run_h_route.rst`). The routed repair stage did not finish on it: with slew rounds it stopped with RSZ-0074, and without them its ECO route ran out of memory. So the sign-off run is on that route without the routed repair, filled and streamed (run Hr, `build/flowHr`, configuration of 3929c36): function, equivalence, placement, grid, power, static drop, LVS, DRC, corners, parasitics, macros, constraints and exceptions pass; setup (-753 ps at SS in func, scan links into SI pins), hold (-21.9 ps at FF), shift hold at the ring's output ports (-233 ps) and transitions (3,843 pins at SS) fail, each a row in `signoff/pending`. The routed repair stage now builds its slew repair from placement estimates and runs its router in a session of its own; its repair half ran on run H's routed database (1,701 nets over the slew limit to 174, setup met before routing) and its route half has not run. RTL was frozen at 2782c63 and changed three times since (specification, section RTL freeze). The outline is 390.96 x 195.48 um (core). What is open is listed at the end.
 
-![Routed layout of hje, run B](runs/hje_route.png)
+![Routed layout of hje, run Hr](runs/hje_route_Hr.png)
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`); run F is `build/flowF` at 0e860e6 (`runs/15_run_f.rst`); runs G and H are `build/flowG` at aa85b44 and `build/flowH` at 58be8c0 (`runs/17_run_g.rst`). Sign-off figures are from `signoff run` on run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
+Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`); run F is `build/flowF` at 0e860e6 (`runs/15_run_f.rst`); runs G and H are `build/flowG` at aa85b44 and `build/flowH` at 58be8c0 (`runs/17_run_g.rst`). Sign-off figures are from `signoff run` on run Hr (run H's detailed route without the routed repair, `build/flowHr`) with the configuration of 3929c36 (`runs/18_run_h_route.rst`); older ones from run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
 | Probe throughput, keys up to 32 bytes | at least min(1.0, 0.225 x LANES) = 0.9 probes per cycle | 1.0 probes per cycle | fb19d95, `signoff --only bench`, run `workload` |
 | Probe-to-match latency, no contention | at most 20 core cycles | 19 cycles (8-beat probe) | fb19d95, same run |
-| Bench runs | 12 of 12 pass | 12 of 12 | fb19d95, `signoff --only bench`; 448341f (longer `long_keys`), `tests/run_bench.sh` |
+| Bench runs | 12 of 12 pass | 12 of 12 (17 of 17 bench items) | 3929c36, run Hr sign-off `bench`; 448341f (longer `long_keys`), `tests/run_bench.sh` |
 | Coverage | 90% of lines and branches | 739 of 739 lines, 258 of 258 branches | fb19d95, `signoff --only coverage` (not repeated with the longer `long_keys`) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (survivor 16 as before, see `runs/mutants.rst`) | 448341f, `signoff --only mutants` |
 | Placed instances | about 50,000 | 52,000 cells after synthesis, 95,856 after the tree and its repair (run H, taps and end caps not counted); 101,723 placed in run B's final layout, fillers not counted | 2a937b7 and 58be8c0, run H; efd3e4a, run B |
 | Setup at SS, `func`, derated, placed | within about 5% of the period | -14.49 ps with ideal clocks after placement (run H, 1.4%); -2.86 ps (run G) | 58be8c0, run H; aa85b44, run G |
-| Setup at SS, `func`, derated | slack not negative | -353 ps routed, 583 endpoints (run B, sign-off); -21.8 ps after the tree and its repair, -14.0 ps and 0.11 ns of TNS after global route and its repair (run H, flow's own reports) | efd3e4a run B; 58be8c0 run H |
-| Hold, every mode and corner | slack not negative | -197 ps at SS, -142 ps at FF routed, scan links (run B, sign-off); -2.0 ps at FF after the tree's repair, -0.7 ps after global route (run H, FF only, flow's own reports) | efd3e4a run B; 58be8c0 run H |
-| Skew per domain | at most 80 ps | `core_clk` 262 ps at SS and 171 ps at FF routed (run B); register arrivals 545.2 to 616.8 ps at SS after the tree (72 ps, run H, flow's own report, macro pins not counted); `ctl_clk` 9.0 ps, `ring_clk` 11.4 ps routed (run B) | `scripts/targets/clock_skew.tcl` (run B); `flow/4_2_cts.tcl` log (run H) |
+| Setup at SS, `func`, derated | slack not negative | -753 ps routed, 70 endpoints, scan links into SI pins timed in func (run Hr sign-off, no routed repair); -61.9 ps on the flow's extracted parasitics before repair, +0.4 ps after the routed repair's rounds before its route (run H, not routed); -353 ps (run B) | 3929c36, run Hr; bff1219, `build/eco_H_repair_try.log` |
+| Hold, every mode and corner | slack not negative | -15.7 ps at SS, -21.9 ps at FF in func, 704 endpoints at FF; -233 ps at the ring output ports in shift (run Hr sign-off, no routed repair) | 3929c36, run Hr |
+| Skew per domain | at most 80 ps | `core_clk` 116.9 ps at SS and 81.2 ps at FF routed, 123.1 and 83.2 ps with the macro pins; `ctl_clk` 25.2 ps, `ring_clk` 63.7 ps at SS (run Hr) | 3929c36, run Hr, `scripts/targets/clock_skew.tcl` |
 | Port register skew (sign-off) | at most 50 ps from the mean | 84 ps at SS, 9 of 805 port registers (run B) | efd3e4a, sign-off `clocks` |
-| Ring registers from their mean | within 40 ps | 6.8 ps at SS routed (run B); ring arrivals 237.1 to 270.8 ps at SS around a mean of 242.1 ps after the tree (run H, flow's own report, not the target script) | `scripts/targets/clock_skew.tcl` (run B); run H log |
-| `ctl_clk` insertion against `core_clk` | within 30 ps | -10.3 ps at SS, -15.2 ps at FF routed (run B); +4.7 ps at SS after the tree (run H, means) | efd3e4a run B; 58be8c0 run H |
-| Shift hold with `scan_en` free | slack not negative | -197.4 ps at SS, -142.3 ps at FF routed (run B); -95.6 ps at SS after the tree (run D) | `scripts/targets/shift_timing.tcl` |
-| Scan chains | 16, counts within 10% | 16 chains of 900 and 901 with 2 lockup latches (run H stitching log); none ending on a synchronizer (run D, target script) | 58be8c0, run H; 873e13c, run D, `scripts/targets/scan_chains.tcl` |
-| Scan shift simulation | every chain shifts | 16 of 16 chains on the routed netlist (410 s in Icarus) | efd3e4a, run B, `tests/scan_shift/run.sh` |
-| SLVT share of cells | at most 28% | 5.4% after the tree's repair (run H) | 58be8c0, run H |
-| Hold buffer area | under 10% of cell area | 8.98% (run B); 6.96% (run D) | `scripts/targets/hold_share.tcl` |
-| Utilization | about 50% | 56% after the tree's repair (run H, 95,856 cells) | 58be8c0, run H |
-| Clock trunk below M6 | none | 333 trunk nets with wire below M6, 7,050 um against 17,917 um on M6 and M7 (run B routed) | `scripts/targets/clock_trunk.tcl` |
-| Transition | 75 ps signal, 45 ps clock | 4,121 signal pins over at SS, worst 1.15 ns on scan links; clock 338 ps on 270 pins at TT (run B) | efd3e4a, sign-off `electrical` and `clocks` |
-| Static IR drop per rail | at most 1.0% (block share of 2%) | 1.27% on VDD, 1.26% on VSS, at a staging macro on the south edge (run B, 154.5 mW at TT on the workload); 0.69% and 0.76% with the register file grid rebuilt on a copy of run B (`runs/14_ir_drop.rst`). The grid is in the flow from run G on, unmeasured there | efd3e4a, sign-off `ir` and `power`; fd49c80 trial |
-| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | efd3e4a, run B sign-off |
+| Ring registers from their mean | within 40 ps | 47.0 ps at SS, 23.1 ps at FF routed (run Hr) | 3929c36, run Hr, `scripts/targets/clock_skew.tcl` |
+| `ctl_clk` insertion against `core_clk` | within 30 ps | -43.6 ps at SS, -45.5 ps at FF routed (run Hr; `core_clk` mean 668.2 ps at SS) | 3929c36, run Hr, `scripts/targets/clock_skew.tcl` |
+| Shift hold with `scan_en` free | slack not negative | -243.8 ps at SS, -154.1 ps at FF routed, on `ring_out[199]` (run Hr, no routed repair) | 3929c36, run Hr, `scripts/targets/shift_timing.tcl` |
+| Scan chains | 16, counts within 10% | 16 chains of 900 and 901 with 2 lockup latches, none ending on a synchronizer (run Hr, script of 6e3e017) | 6e3e017, run Hr, `scripts/targets/scan_chains.tcl` |
+| Scan shift simulation | every chain shifts | 16 of 16 chains on the routed netlist (348 s in Icarus) | 3929c36, run Hr, `tests/scan_shift/run.sh` |
+| SLVT share of cells | at most 28% | 6.09% routed (run Hr) | 3929c36, run Hr, `scripts/targets/slvt_share.tcl` |
+| Hold buffer area | under 10% of cell area | 3.69% routed (run Hr) | 3929c36, run Hr, `scripts/targets/hold_share.tcl` |
+| Utilization | about 50% | 56.4% routed (run Hr) | 3929c36, run Hr, `scripts/targets/utilization.tcl` |
+| Clock trunk below M6 | none | 491 trunk nets with wire below M6 (6,712 um with pin access, against 15,715 um on M6 and M7); 443 of them start with a leg under 2.5 um just outside the script's 1.0 um pin window (run Hr) | 3929c36, run Hr, `scripts/targets/clock_trunk.tcl` |
+| Transition | 75 ps signal, 45 ps clock | 3,843 signal pins over at SS, 1,143 at TT, 773 at FF, worst 456.5 ps (run Hr sign-off, no routed repair) | 3929c36, run Hr, sign-off `electrical` |
+| Static IR drop per rail | at most 1.0% (block share of 2%) | 0.89% on VDD, 0.79% on VSS (run Hr sign-off, with the register file grid) | 3929c36, run Hr, sign-off `ir` |
+| Routing, DRC, LVS | clean | 0 router violations (run H route); DRC 3 of 3 and LVS 7 of 7 pass (run Hr sign-off) | 3929c36, run Hr |
 
 The picture shows run B routed: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
 
@@ -76,13 +76,13 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 ## Open items
 
-- Sign-off fails, and every failing item is in `signoff/pending` (run B): setup -353 ps and hold -197 ps routed, 4,121 signal pins over the transition limit, port register skew 84 ps, clock slew on 270 pins at TT, the scan ports' func budgets, and a static drop of 1.27%. No routed database of the current flow exists yet.
-- Run H (`runs/17_run_g.rst`) carries the fixes for run F's four setup causes, the outlier stage's place, the ring's clock and placement, the scan enable tree, the register file grid and a repair on global route parasitics. It was in detailed routing when this commit was made. `make eco`, fill, GDS, `signoff run --record`, the target scripts and the scan shift simulation have not run on it.
-- Transitions: run H's global route stage lists 1,677 pins over 75 ps (median 86.7 ps), and the routed repair stage repairs setup and hold but not transitions. On run H's global route, a slew repair in the routed repair stage's order cut them to 177 but left -100.5 ps of setup (trial on a copy, `build/eco_trial`); the cause of that path is not yet read.
-- Setup: run H's worst paths at global route are the bucket's tag compare into `probe_candidate` (-14.0 ps). Run G showed the lane pipe gate enables as the next wall near -100 ps on its own routes: a gate copy's clock pin leads its registers by the subtree (about 235 ps at SS), and the ungated launch registers sit behind the balance's delay chain.
-- Skew: run H's `core_clk` registers arrive over 72 ps at SS after the tree, with 7 still more than 25 ps from their gate's mean. The macro pins, set 50 ps ahead, are not counted in that figure. The target script has not run on run H.
-- Clock trunk: 4 of run H's gate drivers ended more than 2 um from their gate after legalization. Unmeasured routed.
-- Static drop: the register file grid is in the flow from run G on, and unmeasured on a flow run.
+- Sign-off fails on run Hr (run H's detailed route without the routed repair, `runs/18_run_h_route.rst`), and each failing item is a row in `signoff/pending`: setup -753 ps at SS in func, hold -21.9 ps at FF, shift hold -233 ps at the ring's output ports, 3,843 signal pins over the transition limit at SS.
+- The routed repair stage has not finished on a routed database. With slew rounds that built their buffer trees from the global routes it stopped with RSZ-0074; without them its ECO route reached 46 GB in the same session and was killed. It now repairs in one session, with the slew trees from placement, and routes in a second (bff1219, a9bf270). The repair half ran once outside make on run H's routed database: hold (531 buffers) and setup repair, then rounds that took the nets over the slew or capacitance limit from 1,701 to 174 (41 clock nets) with setup at +0.4 ps before routing. Its route half, the extraction after it, and sign-off on the result have not run.
+- Setup in func: the worst paths are scan links into SI pins, timed in func although `scan_en` is held at 0 there, among them the chain crossing from `scan_lockup_1` (`ctl_clk`) into the ring's first stage (-753 ps) and `scan_in[15]` into a ring stage at TT. The functional paths read -61.9 ps on the flow's extracted parasitics before repair, led by the bucket's tag compare and the lane pipe gate enables.
+- Shift hold: the ring output ports' shift budgets refer to the mean tester clock arrival, set by the core registers (547.8 ps at SS), while the ring's registers are clocked at about 240 ps; 544 ring outputs miss by up to 243.8 ps.
+- Transitions and clock insertion: the tree is sized with clock wire estimated on M6, but every net that feeds a clock pin is routed on the signal layers. `core_clk` insertion is 668.2 ps routed against 564.9 ps after the tree, skew 116.9 ps at SS, ring registers up to 47.0 ps from their mean, and 41 clock nets over 75 ps. The long signal wires over the limit come from placement's repair buffers on nets that the router put on the thin layers.
+- Clock trunk: 491 trunk nets have wire below M6, 443 of them only a leg of up to 2.5 um beyond the script's 1.0 um pin access window. Not passed, so its bad-input run on a routed database is still open.
+- Port register skew and clock slew at sign-off: run B's figures (84 ps, 338 ps at TT) until run Hr's `clocks` result is recorded.
+- Hand-off views are built from run Hr and committed in `views/` and `doc/pin_map.rst`, and pass `rebuilt`; `make views` fails on the FF model's clock-to-output of three `ring_out` bits (4.02 to 4.04% against 4%). The chip-level grade script ran on these models; its hold figures on the ring judge the test top's clock delays, which are still sized to run B's ring insertion.
 - The placed design holds 95,856 cells after the tree against the planned 50,000, of which 47,255 buffers were inserted by the flow (run H, specification section Buffers added by the flow). A strong buffer after weak drivers, which gave 21,069 buffers instead of 46,264 in a trial on run E's placement, is not in the flow.
-- The bad-input runs of the target scripts on run B's routed database showed shift timing and SLVT share failing, but not clock skew (on run D's database the skew case was shown) or the clock trunk (the bad input picked a net that already failed); see `runs/12_route_signoff.rst`.
-- Hand-off views: the scripts build and check every view (`runs/13_views.rst`, run B), the pin map is generated (`doc/pin_map.rst`, run B), and the chip-level grade script ran on run B's models (`runs/16_chip_grade.rst`). The committed views, their `[[rebuilt]]` entries and release 1.0 wait for a routed database of the current flow.
+- Release 1.0 is not made: no clean-checkout `make signoff` and `make views` have run to the end on the current flow.
