@@ -286,7 +286,9 @@ Run Hr: sign-off
 ----------------
 
 ``signoff run signoff/hje.toml -D flow=build/flowHr -j 8 --out build/signoff/hje_Hr --record``, with the
-configuration of 3929c36, started at 03:32 UTC. Groups that finished, with their verdicts:
+configuration of 3929c36, ran from 03:32 to 05:10 UTC and ended ``SIGNOFF FAIL hje (not signed off): 23
+passed; failed: ir, slack, electrical, rebuilt; open: clocks, sdc``. Its figures are in ``runs/signoff.csv``
+(setup -0.753 ns, hold -0.233 ns, cell area 13,521 um2, wire 1.356 m, power 159.0 mW). The groups:
 
 .. code-block:: text
 
@@ -300,6 +302,14 @@ configuration of 3929c36, started at 03:32 UTC. Groups that finished, with their
          output_setup func SS -278.1 ps (u_ring.stage1[365] to scan_out[14]); hold func -15.7 ps SS,
          -9.4 ps TT, -21.9 ps FF (704 endpoints at FF); output_hold shift -233.3 ps SS (ring_out, 544 of 663)
    FAIL  ir: only the pending row, which no longer fails: 0.89% on VDD, 0.79% on VSS
+   PASS  routing (6 of 6, 5,638 s), goals (4 of 4)
+   OPEN  clocks: slew 106.8 ps at TT on 247 of 14,416 clock pins (u_heap.g_bank[1].command_row[7] CLK);
+         port_skew shift 361 ps at SS and 266 ps at TT against 250 ps (u_ring.ring_out[197] at 220 ps,
+         mean 582 ps; 1,088 of 1,968 port registers)
+   OPEN  sdc: scan_in and scan_out in func, [0, 0] ns against the mean clock arrival at SS (max above 0)
    ERROR rebuilt: the views were not yet committed when the run started; --only rebuilt passed afterwards
+
+OPEN means that each failing item stood under a row of ``signoff/pending`` as it was when the run started
+(run B's rows); the rows now carry run Hr's figures.
 
 ``signoff/pending`` now lists what fails on run Hr, and the rows for capacitance and static drop are removed.

@@ -2,7 +2,7 @@
 
 The hash join engine is one of the eight string-key join engines of a columnar database accelerator. Build and probe keys of up to 256 bytes arrive on a 256-bit AXI4-Stream port, are normalized and hashed, and are stored in a bucket table of eight 256x64 SRAM banks and a key heap of eight 256x256 banks. Four compare lanes fetch candidate records through a bank-to-lane crossbar and compare them with the probe key segment by segment, and a reorder buffer returns the matching row ID pairs in probe order on a 64-bit AXI4-Stream port. Registers sit on AXI4-Lite at half the core clock, and a 544-bit ring segment of the accelerator's fabric passes through the block on its own clock. The block is hardened flat on ASAP7 with 21 SRAM macros, for 1.0 GHz at SS (0.63 V, 100 C) under a ten-year reliability grade.
 
-**Status: not signed off.** The latest routed database is run H's detailed route (`build/flowH`, RTL of 2a937b7, flow of 58be8c0, route script of 0482087), routed on 8 threads in 3:05 with no router violation left (`runs/18_run_h_route.rst`). The routed repair stage did not finish on it: with slew rounds it stopped with RSZ-0074, and without them its ECO route ran out of memory. So the sign-off run is on that route without the routed repair, filled and streamed (run Hr, `build/flowHr`, configuration of 3929c36): function, equivalence, placement, grid, power, static drop, LVS, DRC, corners, parasitics, macros, constraints and exceptions pass; setup (-753 ps at SS in func, scan links into SI pins), hold (-21.9 ps at FF), shift hold at the ring's output ports (-233 ps) and transitions (3,843 pins at SS) fail, each a row in `signoff/pending`. The routed repair stage now builds its slew repair from placement estimates and runs its router in a session of its own; its repair half ran on run H's routed database (1,701 nets over the slew limit to 174, setup met before routing) and its route half has not run. RTL was frozen at 2782c63 and changed three times since (specification, section RTL freeze). The outline is 390.96 x 195.48 um (core). What is open is listed at the end.
+**Status: not signed off.** The latest routed database is run H's detailed route (`build/flowH`, RTL of 2a937b7, flow of 58be8c0, route script of 0482087), routed on 8 threads in 3:05 with no router violation left (`runs/18_run_h_route.rst`). The routed repair stage did not finish on it: with slew rounds it stopped with RSZ-0074, and without them its ECO route ran out of memory. So the sign-off run is on that route without the routed repair, filled and streamed (run Hr, `build/flowHr`, configuration of 3929c36): function, equivalence, placement, grid, power, static drop, LVS, DRC, corners, parasitics, macros, constraints and exceptions pass; setup (-753 ps at SS in func, scan links into SI pins), hold (-21.9 ps at FF), shift hold at the ring's output ports (-233 ps), transitions (3,843 pins at SS), clock slew and port skew, and the scan ports' func budgets fail, each a row in `signoff/pending`. The verdict was SIGNOFF FAIL (23 groups passed), and its figures are in `runs/signoff.csv`. The routed repair stage now builds its slew repair from placement estimates and runs its router in a session of its own; its repair half ran on run H's routed database (1,701 nets over the slew limit to 174, setup met before routing) and its route half has not run. RTL was frozen at 2782c63 and changed three times since (specification, section RTL freeze). The outline is 390.96 x 195.48 um (core). What is open is listed at the end.
 
 ![Routed layout of hje, run Hr](runs/hje_route_Hr.png)
 
@@ -22,7 +22,7 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Setup at SS, `func`, derated | slack not negative | -753 ps routed, 70 endpoints, scan links into SI pins timed in func (run Hr sign-off, no routed repair); -61.9 ps on the flow's extracted parasitics before repair, +0.4 ps after the routed repair's rounds before its route (run H, not routed); -353 ps (run B) | 3929c36, run Hr; bff1219, `build/eco_H_repair_try.log` |
 | Hold, every mode and corner | slack not negative | -15.7 ps at SS, -21.9 ps at FF in func, 704 endpoints at FF; -233 ps at the ring output ports in shift (run Hr sign-off, no routed repair) | 3929c36, run Hr |
 | Skew per domain | at most 80 ps | `core_clk` 116.9 ps at SS and 81.2 ps at FF routed, 123.1 and 83.2 ps with the macro pins; `ctl_clk` 25.2 ps, `ring_clk` 63.7 ps at SS (run Hr) | 3929c36, run Hr, `scripts/targets/clock_skew.tcl` |
-| Port register skew (sign-off) | at most 50 ps from the mean | 84 ps at SS, 9 of 805 port registers (run B) | efd3e4a, sign-off `clocks` |
+| Port register skew (sign-off) | at most 50 ps from the mean (250 ps in shift) | 361 ps at SS in shift, 1,088 of 1,968 port registers, the ring outputs against the tester clock's mean (run Hr); 84 ps in func (run B) | 3929c36, run Hr, sign-off `clocks` |
 | Ring registers from their mean | within 40 ps | 47.0 ps at SS, 23.1 ps at FF routed (run Hr) | 3929c36, run Hr, `scripts/targets/clock_skew.tcl` |
 | `ctl_clk` insertion against `core_clk` | within 30 ps | -43.6 ps at SS, -45.5 ps at FF routed (run Hr; `core_clk` mean 668.2 ps at SS) | 3929c36, run Hr, `scripts/targets/clock_skew.tcl` |
 | Shift hold with `scan_en` free | slack not negative | -243.8 ps at SS, -154.1 ps at FF routed, on `ring_out[199]` (run Hr, no routed repair) | 3929c36, run Hr, `scripts/targets/shift_timing.tcl` |
@@ -32,7 +32,7 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Hold buffer area | under 10% of cell area | 3.69% routed (run Hr) | 3929c36, run Hr, `scripts/targets/hold_share.tcl` |
 | Utilization | about 50% | 56.4% routed (run Hr) | 3929c36, run Hr, `scripts/targets/utilization.tcl` |
 | Clock trunk below M6 | none | 491 trunk nets with wire below M6 (6,712 um with pin access, against 15,715 um on M6 and M7); 443 of them start with a leg under 2.5 um just outside the script's 1.0 um pin window (run Hr) | 3929c36, run Hr, `scripts/targets/clock_trunk.tcl` |
-| Transition | 75 ps signal, 45 ps clock | 3,843 signal pins over at SS, 1,143 at TT, 773 at FF, worst 456.5 ps (run Hr sign-off, no routed repair) | 3929c36, run Hr, sign-off `electrical` |
+| Transition | 75 ps signal, 45 ps clock | 3,843 signal pins over at SS, 1,143 at TT, 773 at FF, worst 456.5 ps; clock 106.8 ps at TT on 247 pins (run Hr sign-off, no routed repair) | 3929c36, run Hr, sign-off `electrical` and `clocks` |
 | Static IR drop per rail | at most 1.0% (block share of 2%) | 0.89% on VDD, 0.79% on VSS (run Hr sign-off, with the register file grid) | 3929c36, run Hr, sign-off `ir` |
 | Routing, DRC, LVS | clean | 0 router violations (run H route); DRC 3 of 3 and LVS 7 of 7 pass (run Hr sign-off) | 3929c36, run Hr |
 
@@ -82,7 +82,8 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 - Shift hold: the ring output ports' shift budgets refer to the mean tester clock arrival, set by the core registers (547.8 ps at SS), while the ring's registers are clocked at about 240 ps; 544 ring outputs miss by up to 243.8 ps.
 - Transitions and clock insertion: the tree is sized with clock wire estimated on M6, but every net that feeds a clock pin is routed on the signal layers. `core_clk` insertion is 668.2 ps routed against 564.9 ps after the tree, skew 116.9 ps at SS, ring registers up to 47.0 ps from their mean, and 41 clock nets over 75 ps. The long signal wires over the limit come from placement's repair buffers on nets that the router put on the thin layers.
 - Clock trunk: 491 trunk nets have wire below M6, 443 of them only a leg of up to 2.5 um beyond the script's 1.0 um pin access window. Not passed, so its bad-input run on a routed database is still open.
-- Port register skew and clock slew at sign-off: run B's figures (84 ps, 338 ps at TT) until run Hr's `clocks` result is recorded.
+- Clocks at sign-off (run Hr): clock slew 106.8 ps at TT on 247 of 14,416 clock pins; port register skew in shift 361 ps at SS against 250 ps, the ring's output registers clocked about 360 ps before the tester clock's mean.
+- Scan ports in func: sign-off's `sdc` still fails `scan_in` and `scan_out` against their [0, 0] ns budgets on the routed database (max above 0 from the mean clock arrival at SS), while the early check on run H's placed database passed. Whether the constraint or the command is at fault has not been read.
 - Hand-off views are built from run Hr and committed in `views/` and `doc/pin_map.rst`, and pass `rebuilt`; `make views` fails on the FF model's clock-to-output of three `ring_out` bits (4.02 to 4.04% against 4%). The chip-level grade script ran on these models; its hold figures on the ring judge the test top's clock delays, which are still sized to run B's ring insertion.
 - The placed design holds 95,856 cells after the tree against the planned 50,000, of which 47,255 buffers were inserted by the flow (run H, specification section Buffers added by the flow). A strong buffer after weak drivers, which gave 21,069 buffers instead of 46,264 in a trial on run E's placement, is not in the flow.
 - Release 1.0 is not made: no clean-checkout `make signoff` and `make views` have run to the end on the current flow.
