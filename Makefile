@@ -115,11 +115,11 @@ chip-grade: views
 # Sign-off of the routed block
 # The views are built first, since sign-off compares the committed abstract, timing models and pin map with
 # them. The views, the command, the project's own target scripts and the scan shift simulation all run, and
-# the target fails at the end if any of them failed.
+# the target fails at the end if any of them failed. SIGNOFF_ARGS adds options to the command, such as --record.
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/hje.toml -D flow=$(FLOW_DIR) -j 8 --out build/signoff/hje || status=1; \
+	signoff run signoff/hje.toml -D flow=$(FLOW_DIR) -j 8 --out build/signoff/hje $(SIGNOFF_ARGS) || status=1; \
 	bash scripts/targets/run_all.sh $(FLOW_DIR)/6_final.odb || status=1; \
 	bash tests/scan_shift/run.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/scan_chains.txt || status=1; \
 	exit $$status

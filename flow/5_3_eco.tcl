@@ -15,8 +15,39 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_3_eco_before.spef
+
+# Estimate the nets that the repair changes from placement
+# On a routed database, repair_timing sets the parasitics source to detailed routing, and its rebuffering then
+# builds each new net's buffer tree from global routes that the new net does not have: setup repair stopped
+# with RSZ-0074 on a net that it had itself made (run J: rebuffer100129/Y, route found to 1 of 4 pins). The
+# placement estimate is made first and the extraction read over it, and repair_timing runs with the design
+# taken as unrouted, so that the nets it changes are estimated from placement and the others keep their
+# extracted parasitics.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/5_3_eco_before.spef
+}
+# Setup repair also holds every cell that drives a clock net (see below). Hold and slew repair leave them
+# free, since they buffer nets into the clock gates' enables, and a held load stopped that (RSZ-3006 on the
+# test enable net of eight gates, run J).
+proc repair_timing_placed {args} {
+  rename ::design_is_routed ::design_is_routed_saved
+  proc ::design_is_routed {args} {
+    return 0
+  }
+  set setup [expr {"-setup" in $args}]
+  if {$setup} {
+    hold_clock_cells 1
+  }
+  try {
+    repair_timing {*}$args
+  } finally {
+    rename ::design_is_routed {}
+    rename ::design_is_routed_saved ::design_is_routed
+    if {$setup} {
+      hold_clock_cells 0
+    }
+  }
 }
 puts "eco: before repair"
 report_tns
@@ -104,20 +135,60 @@ proc repair_slew_round {guard report} {
   foreach net $held {
     unset_dont_touch $net
   }
-  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20
+  repair_timing_placed -setup -setup_margin 5 -repair_tns 0 -max_passes 20
   report_worst_slack -max
   return [expr {[llength $names] - $clock_nets}]
 }
 
-# Repair hold, then setup
-# Hold is repaired at the fast corner on the extracted parasitics. Setup repair then keeps the hold slack
-# that it finds.
+# Record the cells' masters, so that legalization can tell the changed cells
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -hold -hold_margin 0 -max_buffer_percent 20
-repair_timing -setup -repair_tns 0 -max_passes 20
+
+# Give the tree's cells back their flavor
+# The tree and its balance are built of LVT cells. Setup repair after global routing swapped the whole clock
+# path from the port to one lane gate's driver to SLVT (run J: 15 cells, from core_clk_port_buffer to
+# gate_clock_driver_248), which clocked that branch's gates about 60 ps before the others and made the gate's
+# own enable check 84 ps short. The tree's cells go back to LVT here, and every cell that drives a clock net
+# is held (dont_touch) during setup repair below, so that it resizes or swaps none of them.
+set reverted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(clkbuf_|delaybuf_|clock_delay_|gate_clock_driver_|macro_clock_buffer_)|_port_buffer$} $name]} {
+    continue
+  }
+  if {[regexp {^(.*_ASAP7_75t_)(SL|R)$} [[$inst getMaster] getName] -> stem flavor]} {
+    replace_cell $name ${stem}L
+    incr reverted
+  }
+}
+puts "eco: $reverted clock tree cells back to LVT"
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_3_eco_before.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+proc clock_cells {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend cells [$iterm getInst]
+      }
+    }
+  }
+  return $cells
+}
+proc hold_clock_cells {hold} {
+  foreach inst [clock_cells] {
+    $inst setDoNotTouch $hold
+  }
+}
 
 # Strengthen the clock drivers over the clock slew limit
 # The tree's leaf nets were sized with clock wire estimated on M6, but they reach their registers on the
@@ -183,10 +254,21 @@ for {set round 0} {$round < 3} {incr round} {
   if {[llength $stuck] > 0} {
     puts "eco: no larger cell for [join $stuck {, }]"
   }
+  # The resized drivers' nets keep their routed wires, so their extracted parasitics are read again
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/5_3_eco_before.spef
+  }
   if {$resized == 0} {
     break
   }
 }
+# Repair hold, then setup
+# Hold is repaired at the fast corner on the extracted parasitics. Setup repair then keeps the hold slack
+# that it finds. Both keep 5 ps for the routing of the changed nets: on run Hr the flow's extraction gave the
+# same worst setup slack as sign-off's (-61.9 ps), so the margin is only for that routing.
+repair_timing_placed -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing_placed -setup -setup_margin 5 -repair_tns 0 -max_passes 20
 
 # Repair slew in rounds, then hold again
 # The changed nets are estimated from placement (Steiner trees) and the others keep their extracted
@@ -201,7 +283,7 @@ foreach corner {slow fast} {
 foreach guard {60 30 15 5} {
   repair_slew_round $guard $flow_dir/5_3_slew_$guard.rpt
 }
-repair_timing -hold -hold_margin 0 -max_buffer_percent 20
+repair_timing_placed -hold -hold_margin 5 -max_buffer_percent 20
 puts "eco: [llength [slew_violating_nets $flow_dir/5_3_slew_repaired.rpt]] nets over the slew or capacitance\
   limit before routing"
 
