@@ -85,12 +85,16 @@ detail-route: global-route
 	  -- $(OPENROAD) flow/5_2_detail_route.tcl
 
 # Repair on the routed design, on the path to the GDS
-# The repair and the routing of the changed nets are stages of their own, so that a stop during the routing
-# keeps the repair.
+# The repair, the global route, the detailed route and the extraction are stages of their own, so that a stop
+# during the routing keeps the repair, and the detailed router has a session to itself.
 eco: detail-route
 	$(STAGE) 5_3_eco_repaired $(FLOW_DIR)/5_3_eco_repaired.odb $(FLOW_DIR)/5_2_detail_route.key flow/5_3_eco.tcl \
 	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_eco.tcl
-	$(STAGE) 5_3_eco $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco_repaired.key flow/5_3_eco_route.tcl \
+	$(STAGE) 5_3_eco_groute $(FLOW_DIR)/5_3_eco_groute.odb $(FLOW_DIR)/5_3_eco_repaired.key flow/5_3_eco_groute.tcl \
+	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_eco_groute.tcl
+	$(STAGE) 5_3_eco_droute $(FLOW_DIR)/5_3_eco_droute.odb $(FLOW_DIR)/5_3_eco_groute.key flow/5_3_eco_droute.tcl \
+	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_eco_droute.tcl
+	$(STAGE) 5_3_eco $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco_droute.key flow/5_3_eco_route.tcl \
 	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_eco_route.tcl
 
 fill: eco
