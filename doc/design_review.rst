@@ -63,7 +63,9 @@ architecture gets the same review and adds its rows here.
      - Congestion map of the first global route at the chosen ``LANES``,
        recorded in the run records.
        Routed with four lanes (run Hr, ``runs/18_run_h_route.rst``): global
-       route without overflow, detailed route with no violation left.
+       route without overflow, detailed route with no violation left. Run J
+       (``runs/21_run_j.rst``): global route without overflow, detailed route
+       with no violation left in 2:59 on 8 threads.
    * - R5
      - At FF only the 7% on the capture clock was applied. A hold path
        with 100 ps of non-common clock on each side needs about 18 ps of
@@ -75,7 +77,7 @@ architecture gets the same review and adds its rows here.
      - Sign-off timing at SS and FF, with the grade script read in both.
        Routed (run Hr): sign-off's corners check passes (11 of 11) with the
        grade script read at SS, TT and FF; setup and hold misses are listed in
-       ``signoff/pending``.
+       ``signoff/pending``. Run J has not reached sign-off yet.
    * - R6
      - A 32-byte key built as one beat and probed as two beats with an empty
        second beat has the same length but hashes one more beat, so the
@@ -110,7 +112,8 @@ architecture gets the same review and adds its rows here.
        ``SI`` are false paths within a domain, proved by
        ``scripts/targets/scan_select.tcl``, and bounded as crossings through
        the lockup latches. Not yet measured on a routed run of the new
-       chains (run J).
+       chains: run J's routed repair and its sign-off have not finished
+       (``runs/21_run_j.rst``).
    * - R8
      - A cut beside dispatch is crossed by heap write data, staging read
        data and beat 0 (768 wires) plus about 100 control wires, 85% of the
@@ -146,7 +149,9 @@ architecture gets the same review and adds its rows here.
        after routing. After the tree every ring register lies within
        6.4 ps of the ring's mean at SS and 3.5 ps at FF (run 08).
        Routed (run Hr): ring registers within 47.0 ps of the ring's mean at SS
-       (over the 40 ps) and 23.1 ps at FF; ring skew 63.7 ps at SS.
+       (over the 40 ps) and 23.1 ps at FF; ring skew 63.7 ps at SS. Run J's
+       detailed route before the routed repair: within 28.4 ps at SS and
+       15.5 ps at FF, ring skew 42.9 ps at SS (``runs/21_run_j.rst``).
    * - R12
      - A macro tap 50 ps early at FF is about 100 ps early at SS, over the
        80 ps skew. A macro on a port path would break the 30 ps port window,
@@ -160,7 +165,11 @@ architecture gets the same review and adds its rows here.
        script, and sign-off's clocks check.
        Routed (run Hr): the macro pins lead the ``core_clk`` registers by 49.0
        to 73.8 ps at SS, skew with the macro pins 123.1 ps at SS and 83.2 ps
-       at FF (over 80 ps); hold buffers 3.69% of cell area.
+       at FF (over 80 ps); hold buffers 3.69% of cell area. Run J's detailed
+       route before the routed repair: lead 44.0 to 99.6 ps at SS and 26.5 to
+       46.9 ps at FF, skew with the macro pins 165.6 ps at SS and 98.6 ps at
+       FF, with one branch swapped to SLVT by setup repair; the routed repair
+       returns it to LVT (``runs/21_run_j.rst``).
    * - R13
      - An isolated 256-byte probe (9 segments) takes 22 cycles through the
        reorder buffer against 20, and the plan had measured one-beat
@@ -202,6 +211,7 @@ architecture gets the same review and adds its rows here.
        ps at FF on ``ring_out[199]``. The script now counts the tester clock
        under both of its names (``scan_clk`` and ``scan_ring_clk``), since
        the ring ports' shift budgets count from the ring's arrival (see R7).
+       Not yet run on run J, whose routed repair has not finished.
    * - S2
      - A table clear was not ordered against keys, so a build accepted
        before the clear could write its entry after the walk had passed

@@ -1,0 +1,134 @@
+Run J: routed repair, fill, GDS and sign-off
+============================================
+
+Run J is the flow and constraints of 7f93311 on the RTL of 2a937b7, in ``build/flowJ``, to detailed route
+(``runs/20_constraints_and_repair.rst``), then the routed repair stage of 123a4ac (``flow/5_3_eco.tcl`` and
+``flow/5_3_eco_route.tcl``), fill and GDS.
+
+Routed repair: three stops and their causes
+-------------------------------------------
+
+The routed repair stage ran three times on run J's detailed route before it reached its routing session.
+Each stop named its cause.
+
+1. Setup repair stopped with RSZ-0074::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer100129/Y' and net
+      'net100122' at grid (285855, 73815): found route to 1 pins, expected 4
+
+   On a routed database ``repair_timing`` sets the parasitics source to detailed routing, and its
+   rebuffering then builds a new net's buffer tree from global routes that the new net does not have.
+   Estimating from placement before the extraction was read did not help, since ``repair_timing`` sets the
+   source itself whenever ``design_is_routed`` says so. The stage now calls it through
+   ``repair_timing_placed``, which lets ``design_is_routed`` answer 0 during the call: the nets that the
+   repair changes are estimated from placement (Steiner trees) and every other net keeps its extracted
+   parasitics.
+
+2. In the same log, the worst setup path before repair was a clock gate's enable,
+   ``g_lane[3].u_lane.fetch_last`` to ``g_lane[0].u_lane.u_pipe_gate.u_icg_split_1/ENA``, -83.8 ps. Its
+   capture clock ran through 15 SLVT cells, from ``core_clk_port_buffer`` through the root, the delay
+   buffers and the leaf buffer to ``gate_clock_driver_248``, while the tree is built of LVT cells. The
+   database of each stage shows when they changed (a count of the cells that drive clock nets, by flavor):
+
+   .. code-block:: text
+
+      4_2_cts            L 4208  R 363  SL 14   (the 14 are the tree builder's wire buffers)
+      4_3_cts_repair     L 4208  R 363  SL 14
+      5_1_global_route   L 4193  R 363  SL 29
+      5_2_detail_route   L 4193  R 363  SL 29
+
+   So setup repair after global routing swapped that clock path to SLVT. It clocked the branch's gates about
+   60 ps before the others: on the extracted parasitics of the detailed route, 1,457 of 13,233 ``core_clk``
+   registers arrived before 620 ps at SS against a median of 655.7 ps, and the gate means ranged from
+   585.6 ps (``g_lane[0].u_lane.u_pipe_gate.u_icg_split_1``) to 686.8 ps. The routed repair now returns the
+   tree's cells (``clkbuf_*``, ``delaybuf_*``, ``clock_delay_*``, ``gate_clock_driver_*``,
+   ``macro_clock_buffer_*`` and the port buffers) to LVT first, and holds every cell that drives a clock net
+   (``dont_touch``) during setup repair. With the 15 cells back to LVT, the worst setup slack went from
+   -83.8 to -58.65 ps and the worst hold slack from -19.77 to -28.84 ps, before any repair.
+
+3. The first slew round stopped with RSZ-3006 (``Failed to insert buffer before loads for net net94871``):
+   the net is the test enable of eight clock gates, all of them held. The clock cells are now held during
+   setup repair only, and hold and slew repair leave them free.
+
+The clock step now reads the extracted parasitics again after each round, since a resized driver keeps its
+net's routed wire; before, the resized drivers' nets were estimated from placement, which read their slew
+higher than routed. With the extracted wires read, 143, 134 and 132 drivers were over 40 ps after the three
+rounds: stepping a driver up does not mend a slow leaf whose wire is long. The slowest leaves lie in the
+south-west, where the router detoured them: ``clkbuf_3_1_0_g_lane[3].u_lane.g_beat[0].u_beat_gate.u_icg_split_4_gclk``
+drives 5 registers within 35 um of it over 134 um of M5, 21 of M4 and 10 of M6, and its registers saw
+130.5 ps at SS.
+
+Routing the repair's changes
+----------------------------
+
+The repair changed 9,047 nets (1,628 hold buffers, 1,406 slew buffers in the first round and fewer in the
+later ones, the drivers stepped up by the clock step, and every net whose cells moved in legalization).
+Its global route routed those 9,047 nets in 2:28 and left 38 overflowing cells. The detailed router,
+routing only those nets among the others' wires, on 8 threads in the same session as the global route,
+reported:
+
+.. code-block:: text
+
+   Completing 10% with 0 violations.   elapsed time = 00:04:06, memory = 20028.91 (MB).
+   Completing 20% with 0 violations.   elapsed time = 00:13:21, memory = 42960.57 (MB).
+
+against 13,232 MB and 26,662 MB at the same points of the full detailed route (``5_2_detail_route.log``),
+which peaked at 39.1 GB. At 1.6 times the full route's memory, the first pass would not have fitted in the
+machine's 47 GB, so it was stopped at 44.2 GB resident. The stage now has three sessions: the global route
+(``flow/5_3_eco_groute.tcl``), the detailed route (``flow/5_3_eco_droute.tcl``), which removes every signal
+wire and routes the whole design again along the guides, as the full detailed route did, and the extraction
+and report (``flow/5_3_eco_route.tcl``).
+
+Clock figures of the detailed route, before the repair
+------------------------------------------------------
+
+The project's scripts on run J's detailed route (``5_2_detail_route.odb``) with the repair stage's
+extraction of it (``5_3_eco_before.spef``, the platform's rules), before any repair, so with the 15 SLVT
+cells still in the clock path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``scripts/targets/clock_skew.tcl``, ``clock_trunk.tcl``)
+     - SS
+     - FF
+     - Limit
+   * - ``core_clk`` insertion, mean of 13,233 registers
+     - 650.2 ps
+     - 397.0 ps
+     -
+   * - ``core_clk`` skew at the registers
+     - 132.6 ps
+     - 95.9 ps
+     - 80 ps
+   * - ``core_clk`` skew with the 21 macro pins (macro lead)
+     - 165.6 ps (44.0 to 99.6 ps)
+     - 98.6 ps (26.5 to 46.9 ps)
+     - 80 ps
+   * - ``ctl_clk`` skew, 91 registers
+     - 25.2 ps
+     - 10.5 ps
+     - 80 ps
+   * - ``ring_clk`` skew, 1,090 registers
+     - 42.9 ps
+     - 27.3 ps
+     - 80 ps
+   * - Ring registers from the ring's mean
+     - 28.4 ps
+     - 15.5 ps
+     - 40 ps
+   * - ``ctl_clk`` insertion less ``core_clk``'s
+     - -25.6 ps
+     - -47.2 ps
+     - +-30 ps
+   * - Trunk nets with wire below M6 (of 2,908)
+     - 496
+     -
+     - 0
+
+The ring registers' window (47.0 ps on run Hr) and the control tree's balance hold at SS. The ``core_clk`` skew at SS is the SLVT branch
+(registers down to 583.6 ps) against the slowest leaves (up to 716.2 ps, ``g_lane[3]`` beat registers behind
+the detoured leaf above). The trunk misses are short legs: 253 of the 496 nets have a single shape below M6
+outside the 1.0 um pin window, 1.1 to 1.9 um long, where the router leaves a pin on M2 to M5 before it climbs
+to M6. The gate drivers beside each clock gate (``flow/4_2_cts.tcl``) did not change that count (491 on run
+Hr).

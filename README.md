@@ -2,7 +2,7 @@
 
 The hash join engine is one of the eight string-key join engines of a columnar database accelerator. Build and probe keys of up to 256 bytes arrive on a 256-bit AXI4-Stream port, are normalized and hashed, and are stored in a bucket table of eight 256x64 SRAM banks and a key heap of eight 256x256 banks. Four compare lanes fetch candidate records through a bank-to-lane crossbar and compare them with the probe key segment by segment, and a reorder buffer returns the matching row ID pairs in probe order on a 64-bit AXI4-Stream port. Registers sit on AXI4-Lite at half the core clock, and a 544-bit ring segment of the accelerator's fabric passes through the block on its own clock. The block is hardened flat on ASAP7 with 21 SRAM macros, for 1.0 GHz at SS (0.63 V, 100 C) under a ten-year reliability grade.
 
-**Status: not signed off.** The latest routed database is run H's detailed route (`build/flowH`, RTL of 2a937b7, flow of 58be8c0, route script of 0482087), routed on 8 threads in 3:05 with no router violation left (`runs/18_run_h_route.rst`). The routed repair stage did not finish on it: with slew rounds it stopped with RSZ-0074, and without them its ECO route ran out of memory. So the sign-off run is on that route without the routed repair, filled and streamed (run Hr, `build/flowHr`, configuration of 3929c36): function, equivalence, placement, grid, power, static drop, LVS, DRC, corners, parasitics, macros, constraints and exceptions pass; setup (-753 ps at SS in func, scan links into SI pins), hold (-21.9 ps at FF), shift hold at the ring's output ports (-233 ps), transitions (3,843 pins at SS), clock slew and port skew, and the scan ports' func budgets fail, each a row in `signoff/pending`. The verdict was SIGNOFF FAIL (23 groups passed), and its figures are in `runs/signoff.csv`. The routed repair stage now builds its slew repair from placement estimates and runs its router in a session of its own; its repair half ran on run H's routed database (1,701 nets over the slew limit to 174, setup met before routing) and its route half has not run. RTL was frozen at 2782c63 and changed three times since (specification, section RTL freeze). The outline is 390.96 x 195.48 um (core). What is open is listed at the end. Since run Hr, the scan structure and its constraints were changed at the cause of four of those classes (`runs/20_constraints_and_repair.rst`): every chain now starts and ends on a `core_clk` register, sign-off's `func` mode makes the scan links within a domain false paths (proved on the database by `scripts/targets/scan_select.tcl`) and bounds the six through lockup latches as crossings, the scan ports have a token 100 ps budget in `func`, and in `shift` the ring ports count from the ring's own arrival. Read on run Hr's database, these took `func` setup from -753 ps to -61.9 ps (logic), and passed shift output hold, shift port skew and the scan port budgets. Run J (`build/flowJ`, flow and constraints of 7f93311) builds the full flow with them. After the tree's repair its setup was -21.2 ps (placement parasitics) and at global route -68.6 ps with no overflow; its detailed route ended with no violation (passes 40,981 8,883 7,229 673 68 39 34 26 26 0, 2:59 on 8 threads, 39.1 GB peak). Its routed repair, fill, GDS and sign-off have not run yet, and the rows of `signoff/pending` keep run Hr's figures until run J is signed off.
+**Status: not signed off.** The latest sign-off run is run Hr's: run H's detailed route (`build/flowH`, RTL of 2a937b7, flow of 58be8c0) without the routed repair, filled and streamed (`build/flowHr`, configuration of 3929c36, `runs/18_run_h_route.rst`). Its verdict was SIGNOFF FAIL: function, equivalence, placement, grid, power, static drop, LVS, DRC, corners, parasitics, macros, constraints and exceptions passed; setup, hold, shift hold at the ring's output ports, transitions, clock slew, port skew and the scan ports' func budgets failed, each a row in `signoff/pending`, and its figures are in `runs/signoff.csv`. Since then the scan structure and its constraints were changed at the cause of four of those classes (`runs/20_constraints_and_repair.rst`), and run J (`build/flowJ`, flow and constraints of 7f93311) built the full flow with them: setup -21.2 ps after the tree's repair (placement parasitics), -68.6 ps at global route with no overflow, and a detailed route with no violation left (2:59 on 8 threads, 39.1 GB peak). On run J's detailed route, the routed repair stage (0c8dd44, `runs/21_run_j.rst`) found that setup repair at global route had swapped 15 cells of one clock branch to SLVT, which clocked that branch about 60 ps early (`core_clk` skew 132.6 ps at SS); it returns them to LVT and holds the clock cells in setup repair. It took setup on the flow's extraction from -83.8 ps to -11.5 ps and hold to +5 ps before routing, with 133 nets over the slew or capacitance limit left. Routing only its 9,047 changed nets among the others' wires passed 43 GB at 20% of the first pass, so the stage now routes the whole design again along the guides, and that route was running when this was written. Run J's sign-off has not run, so the rows of `signoff/pending` keep run Hr's figures. RTL was frozen at 2782c63 and changed three times since (specification, section RTL freeze). The outline is 390.96 x 195.48 um (core). What is open is listed at the end.
 
 ![Routed layout of hje, run Hr](runs/hje_route_Hr.png)
 
@@ -21,17 +21,17 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Setup at SS, `func`, derated, placed | within about 5% of the period | -14.49 ps with ideal clocks after placement (run H, 1.4%); -2.86 ps (run G) | 58be8c0, run H; aa85b44, run G |
 | Setup at SS, `func`, derated | slack not negative | -753 ps routed, 70 endpoints, scan links into SI pins timed in func (run Hr sign-off, no routed repair); -61.9 ps on the flow's extracted parasitics before repair, +0.4 ps after the routed repair's rounds before its route (run H, not routed); -353 ps (run B) | 3929c36, run Hr; bff1219, `build/eco_H_repair_try.log` |
 | Hold, every mode and corner | slack not negative | -15.7 ps at SS, -21.9 ps at FF in func, 704 endpoints at FF; -233 ps at the ring output ports in shift (run Hr sign-off, no routed repair) | 3929c36, run Hr |
-| Skew per domain | at most 80 ps | `core_clk` 116.9 ps at SS and 81.2 ps at FF routed, 123.1 and 83.2 ps with the macro pins; `ctl_clk` 25.2 ps, `ring_clk` 63.7 ps at SS (run Hr) | 3929c36, run Hr, `scripts/targets/clock_skew.tcl` |
+| Skew per domain | at most 80 ps | `core_clk` 116.9 ps at SS and 81.2 ps at FF routed, 123.1 and 83.2 ps with the macro pins; `ctl_clk` 25.2 ps, `ring_clk` 63.7 ps at SS (run Hr). Run J's detailed route before the routed repair: `core_clk` 132.6 ps at SS and 95.9 ps at FF, 165.6 and 98.6 ps with the macro pins (one branch swapped to SLVT); `ctl_clk` 25.2 ps, `ring_clk` 42.9 ps at SS | 3929c36, run Hr; 0c8dd44, run J (`runs/21_run_j.rst`), `scripts/targets/clock_skew.tcl` |
 | Port register skew (sign-off) | at most 50 ps from the mean (250 ps in shift) | 361 ps at SS in shift, 1,088 of 1,968 port registers, the ring outputs against the tester clock's mean (run Hr); 84 ps in func (run B) | 3929c36, run Hr, sign-off `clocks` |
-| Ring registers from their mean | within 40 ps | 47.0 ps at SS, 23.1 ps at FF routed (run Hr) | 3929c36, run Hr, `scripts/targets/clock_skew.tcl` |
-| `ctl_clk` insertion against `core_clk` | within 30 ps | -43.6 ps at SS, -45.5 ps at FF routed (run Hr; `core_clk` mean 668.2 ps at SS) | 3929c36, run Hr, `scripts/targets/clock_skew.tcl` |
+| Ring registers from their mean | within 40 ps | 47.0 ps at SS, 23.1 ps at FF routed (run Hr); 28.4 ps at SS and 15.5 ps at FF on run J's detailed route before the routed repair | 3929c36, run Hr; 0c8dd44, run J, `scripts/targets/clock_skew.tcl` |
+| `ctl_clk` insertion against `core_clk` | within 30 ps | -43.6 ps at SS, -45.5 ps at FF routed (run Hr; `core_clk` mean 668.2 ps at SS); -25.6 ps at SS and -47.2 ps at FF on run J's detailed route before the routed repair | 3929c36, run Hr; 0c8dd44, run J, `scripts/targets/clock_skew.tcl` |
 | Shift hold with `scan_en` free | slack not negative | -243.8 ps at SS, -154.1 ps at FF routed, on `ring_out[199]` (run Hr, no routed repair) | 3929c36, run Hr, `scripts/targets/shift_timing.tcl` |
 | Scan chains | 16, counts within 10% | 16 chains of 900 and 901 with 2 lockup latches, none ending on a synchronizer (run Hr, script of 6e3e017) | 6e3e017, run Hr, `scripts/targets/scan_chains.tcl` |
 | Scan shift simulation | every chain shifts | 16 of 16 chains on the routed netlist (348 s in Icarus) | 3929c36, run Hr, `tests/scan_shift/run.sh` |
 | SLVT share of cells | at most 28% | 6.09% routed (run Hr) | 3929c36, run Hr, `scripts/targets/slvt_share.tcl` |
 | Hold buffer area | under 10% of cell area | 3.69% routed (run Hr) | 3929c36, run Hr, `scripts/targets/hold_share.tcl` |
 | Utilization | about 50% | 56.4% routed (run Hr) | 3929c36, run Hr, `scripts/targets/utilization.tcl` |
-| Clock trunk below M6 | none | 491 trunk nets with wire below M6 (6,712 um with pin access, against 15,715 um on M6 and M7); 443 of them start with a leg under 2.5 um just outside the script's 1.0 um pin window (run Hr) | 3929c36, run Hr, `scripts/targets/clock_trunk.tcl` |
+| Clock trunk below M6 | none | 491 trunk nets with wire below M6 (6,712 um with pin access, against 15,715 um on M6 and M7); 443 of them start with a leg under 2.5 um just outside the script's 1.0 um pin window (run Hr); 496 of 2,908 on run J's detailed route, 253 of them with a single leg of 1.1 to 1.9 um | 3929c36, run Hr; 0c8dd44, run J, `scripts/targets/clock_trunk.tcl` |
 | Transition | 75 ps signal, 45 ps clock | 3,843 signal pins over at SS, 1,143 at TT, 773 at FF, worst 456.5 ps; clock 106.8 ps at TT on 247 pins (run Hr sign-off, no routed repair) | 3929c36, run Hr, sign-off `electrical` and `clocks` |
 | Static IR drop per rail | at most 1.0% (block share of 2%) | 0.89% on VDD, 0.79% on VSS (run Hr sign-off, with the register file grid) | 3929c36, run Hr, sign-off `ir` |
 | Routing, DRC, LVS | clean | 0 router violations (run H route); DRC 3 of 3 and LVS 7 of 7 pass (run Hr sign-off) | 3929c36, run Hr |
@@ -76,14 +76,12 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 ## Open items
 
-- Sign-off fails on run Hr (run H's detailed route without the routed repair, `runs/18_run_h_route.rst`), and each failing item is a row in `signoff/pending`: setup -753 ps at SS in func, hold -21.9 ps at FF, shift hold -233 ps at the ring's output ports, 3,843 signal pins over the transition limit at SS.
-- The routed repair stage has not finished on a routed database. With slew rounds that built their buffer trees from the global routes it stopped with RSZ-0074; without them its ECO route reached 46 GB in the same session and was killed. It now repairs in one session, with the slew trees from placement, and routes in a second (bff1219, a9bf270). The repair half ran once outside make on run H's routed database: hold (531 buffers) and setup repair, then rounds that took the nets over the slew or capacitance limit from 1,701 to 174 (41 clock nets) with setup at +0.4 ps before routing. Its route half, the extraction after it, and sign-off on the result have not run.
-- Setup in func: the worst paths are scan links into SI pins, timed in func although `scan_en` is held at 0 there, among them the chain crossing from `scan_lockup_1` (`ctl_clk`) into the ring's first stage (-753 ps) and `scan_in[15]` into a ring stage at TT. The functional paths read -61.9 ps on the flow's extracted parasitics before repair, led by the bucket's tag compare and the lane pipe gate enables.
-- Shift hold: the ring output ports' shift budgets refer to the mean tester clock arrival, set by the core registers (547.8 ps at SS), while the ring's registers are clocked at about 240 ps; 544 ring outputs miss by up to 243.8 ps.
-- Transitions and clock insertion: the tree is sized with clock wire estimated on M6, but every net that feeds a clock pin is routed on the signal layers. `core_clk` insertion is 668.2 ps routed against 564.9 ps after the tree, skew 116.9 ps at SS, ring registers up to 47.0 ps from their mean, and 41 clock nets over 75 ps. The long signal wires over the limit come from placement's repair buffers on nets that the router put on the thin layers.
-- Clock trunk: 491 trunk nets have wire below M6, 443 of them only a leg of up to 2.5 um beyond the script's 1.0 um pin access window. Not passed, so its bad-input run on a routed database is still open.
-- Clocks at sign-off (run Hr): clock slew 106.8 ps at TT on 247 of 14,416 clock pins; port register skew in shift 361 ps at SS against 250 ps, the ring's output registers clocked about 360 ps before the tester clock's mean.
-- Scan ports in func: sign-off's `sdc` still fails `scan_in` and `scan_out` against their [0, 0] ns budgets on the routed database (max above 0 from the mean clock arrival at SS), while the early check on run H's placed database passed. Whether the constraint or the command is at fault has not been read.
-- Hand-off views are built from run Hr and committed in `views/` and `doc/pin_map.rst`, and pass `rebuilt`; `make views` fails on the FF model's clock-to-output of three `ring_out` bits (4.02 to 4.04% against 4%). The chip-level grade script ran on these models; its hold figures on the ring judge the test top's clock delays, which are still sized to run B's ring insertion.
+- Sign-off: the last full run is run Hr's (run H's detailed route without the routed repair, `runs/18_run_h_route.rst`), and each failing item is a row in `signoff/pending` with run Hr's figure: setup -753 ps at SS in func (a scan link into an SI pin), hold -21.9 ps at FF, shift output hold -233 ps at the ring's output ports, 3,843 signal pins over the transition limit at SS, clock slew, shift port skew and the scan ports' func budgets. The constraint changes made since at their cause passed on run Hr's database in `--only` trials (`runs/20_constraints_and_repair.rst`: func setup -61.9 ps on logic, shift output hold, shift port skew and the scan port budgets pass), but no full sign-off of a run built with them (run J) has run yet.
+- Routed repair on run J (`runs/21_run_j.rst`): its repair session now runs to the end (setup -11.5 ps and hold at its 5 ps margin on the flow's extraction, 133 nets over the slew or capacitance limit, 9,047 nets changed). Routing only the changed nets passed 43 GB at 20% of the first pass; the stage now reroutes the whole design along the guides, and that route was still running at this commit. Its extraction, fill, GDS, views and sign-off have not run.
+- Setup in func on run J's extraction: -83.8 ps before repair on a lane pipe gate's enable, whose capture clock had been swapped to SLVT by setup repair at global route; -58.7 ps once the 15 cells were back to LVT; -22.9 ps after the first setup repair (the bucket's tag compare into `u_bucket.probe_candidate[1]`) and -11.5 ps after the last slew round (`g_lane[3].u_lane.u_pipe_gate.u_icg_split_3/ENA`).
+- Clock slew and skew: on run J's detailed route, 403 register clock pins were over 45 ps at SS, up to 130.5 ps, on leaf nets that the router detoured in the south-west (134 um of M5 for 5 registers within 35 um). Stepping the drivers up does not mend them: after three rounds of the routed repair, 132 drivers still saw more than 40 ps at SS on the extracted wires. `core_clk` skew was 132.6 ps at SS on that route (the SLVT branch against those leaves); the figure after the routed repair is not measured yet.
+- Clock trunk: 496 of 2,908 trunk nets have wire below M6 on run J's detailed route, 253 of them a single leg of 1.1 to 1.9 um from a pin, outside the script's 1.0 um pin access window. Not passed, so its bad-input run on a routed database is still open.
+- `ctl_clk` insertion against `core_clk`: -47.2 ps at FF on run J's detailed route (-25.6 ps at SS).
+- Hand-off views are built from run Hr and committed in `views/` and `doc/pin_map.rst`; they have not been rebuilt from run J. On run Hr, `make views` failed on the FF model's clock-to-output of three `ring_out` bits (4.02 to 4.04% against 4%).
 - The placed design holds 95,856 cells after the tree against the planned 50,000, of which 47,255 buffers were inserted by the flow (run H, specification section Buffers added by the flow). A strong buffer after weak drivers, which gave 21,069 buffers instead of 46,264 in a trial on run E's placement, is not in the flow.
 - Release 1.0 is not made: no clean-checkout `make signoff` and `make views` have run to the end on the current flow.
