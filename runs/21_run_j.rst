@@ -53,10 +53,22 @@ Each stop named its cause.
 The clock step now reads the extracted parasitics again after each round, since a resized driver keeps its
 net's routed wire; before, the resized drivers' nets were estimated from placement, which read their slew
 higher than routed. With the extracted wires read, 143, 134 and 132 drivers were over 40 ps after the three
-rounds: stepping a driver up does not mend a slow leaf whose wire is long. The slowest leaves lie in the
-south-west, where the router detoured them: ``clkbuf_3_1_0_g_lane[3].u_lane.g_beat[0].u_beat_gate.u_icg_split_4_gclk``
-drives 5 registers within 35 um of it over 134 um of M5, 21 of M4 and 10 of M6, and its registers saw
-130.5 ps at SS.
+rounds: stepping a driver up does not mend a slow leaf whose wire is long. The slowest leaves are leaf nets
+whose registers lie far apart: the clock gates that feed them have registers scattered over the core, and the
+tree builder gave some of their leaves registers that far apart, in spite of its 30 um clustering diameter:
+
+.. code-block:: text
+
+   clkbuf_3_1_0_g_lane[3].u_lane.g_beat[0].u_beat_gate.u_icg_split_4_gclk (BUFx8) at (193.3, 83.3) um
+     5 registers at (179.7, 51.2) (179.2, 51.7) (161.6, 175.9) (162.0, 178.6) (161.0, 179.7)
+     routed over 134 um of M5, 21 of M4, 10 of M6; 130.5 ps at SS at its registers
+   clkbuf_1_0__f_u_heap.g_bank[5].command_clk (BUFx12) at (242.5, 100.6) um
+     5 registers near (277, 76) and one at (276.3, 172.7); 112.4 ps at SS
+   clkbuf_3_7__f_u_bucket.claimed_clk (BUFx12) at (145.0, 34.2) um
+     4 registers near (142, 31), one at (215.3, 29.3) and one at (173.7, 21.7); 113.6 ps at SS
+
+A leaf that reaches registers 100 um apart needs a buffer of its own near the far ones, which the routed
+repair does not add. It is a change to the tree stage (``flow/4_2_cts.tcl``) for a later run.
 
 Routing the repair's changes
 ----------------------------
@@ -128,7 +140,7 @@ cells still in the clock path:
 
 The ring registers' window (47.0 ps on run Hr) and the control tree's balance hold at SS. The ``core_clk`` skew at SS is the SLVT branch
 (registers down to 583.6 ps) against the slowest leaves (up to 716.2 ps, ``g_lane[3]`` beat registers behind
-the detoured leaf above). The trunk misses are short legs: 253 of the 496 nets have a single shape below M6
+the far-reaching leaves above). The trunk misses are short legs: 253 of the 496 nets have a single shape below M6
 outside the 1.0 um pin window, 1.1 to 1.9 um long, where the router leaves a pin on M2 to M5 before it climbs
 to M6. The gate drivers beside each clock gate (``flow/4_2_cts.tcl``) did not change that count (491 on run
 Hr).
