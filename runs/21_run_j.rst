@@ -144,3 +144,48 @@ the far-reaching leaves above). The trunk misses are short legs: 253 of the 496 
 outside the 1.0 um pin window, 1.1 to 1.9 um long, where the router leaves a pin on M2 to M5 before it climbs
 to M6. The gate drivers beside each clock gate (``flow/4_2_cts.tcl``) did not change that count (491 on run
 Hr).
+
+Result of the reroute
+---------------------
+
+The detailed route of the repaired design took 10,504 s (2:55) on 8 threads and ended with no violation
+(passes: 41,254 7,774 5,639 305 52 37 33 33 0; no antenna violation). Its extraction
+(``5_3_eco.log``, the platform's rules) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flow's extraction
+     - Before the repair (detailed route)
+     - Repair's estimate before routing
+     - After the reroute
+   * - Worst setup slack, SS
+     - -83.8 ps
+     - -11.5 ps
+     - -175.3 ps (``u_bucket.claimed_word[31]`` to ``u_bucket.g_bank[6].u_sram.u_macro/wd_in[16]``)
+   * - Setup TNS, SS
+     - -1.64 ns
+     - -0.01 ns
+     - -17.96 ns
+   * - Worst hold slack, FF
+     - -19.8 ps
+     - +5 ps (margin)
+     - -29.8 ps (``u_bucket.build_beat0[164]`` to ``g_lane[1].u_lane.g_slot[1].beat0[164]``)
+   * - Design area
+     -
+     -
+     - 43,494 um2, 57%
+
+The reroute undid the repair. The worst setup path is launched at 719.0 ps, through the bucket's claimed gate,
+and captured by the macro at 466.2 ps, 253 ps earlier, where the stage meant the macros to lead the register
+mean by about 50 ps; the worst hold path has 108 ps between its launch and capture clocks at FF. Two causes
+show in the paths. The clock step made 373 size steps (143 drivers in its first round, 134 and 96 in the next two) (the port buffer and the root
+to BUFx24, ``macro_clock_buffer_6`` from BUFx4 to BUFx12), each of which moved its branch's arrival
+without regard to the balance that the tree stage had set; and every clock net was routed again, so the
+arrivals on which the repair had fixed hold and setup moved once more. The repair is only valid with the
+clock nets' wires kept, which needs a detailed route of the changed nets alone that fits in memory, and the
+clock step does not belong in it: it mended few leaves (132 drivers still over 40 ps) and broke the balance.
+The slow leaves need the tree stage's change named above.
+
+This database is not taken to sign-off, and the views are not rebuilt from it: its fill and GDS ran, and the
+committed views stay those of run Hr.

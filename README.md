@@ -2,7 +2,7 @@
 
 The hash join engine is one of the eight string-key join engines of a columnar database accelerator. Build and probe keys of up to 256 bytes arrive on a 256-bit AXI4-Stream port, are normalized and hashed, and are stored in a bucket table of eight 256x64 SRAM banks and a key heap of eight 256x256 banks. Four compare lanes fetch candidate records through a bank-to-lane crossbar and compare them with the probe key segment by segment, and a reorder buffer returns the matching row ID pairs in probe order on a 64-bit AXI4-Stream port. Registers sit on AXI4-Lite at half the core clock, and a 544-bit ring segment of the accelerator's fabric passes through the block on its own clock. The block is hardened flat on ASAP7 with 21 SRAM macros, for 1.0 GHz at SS (0.63 V, 100 C) under a ten-year reliability grade.
 
-**Status: not signed off.** The latest sign-off run is run Hr's: run H's detailed route (`build/flowH`, RTL of 2a937b7, flow of 58be8c0) without the routed repair, filled and streamed (`build/flowHr`, configuration of 3929c36, `runs/18_run_h_route.rst`). Its verdict was SIGNOFF FAIL: function, equivalence, placement, grid, power, static drop, LVS, DRC, corners, parasitics, macros, constraints and exceptions passed; setup, hold, shift hold at the ring's output ports, transitions, clock slew, port skew and the scan ports' func budgets failed, each a row in `signoff/pending`, and its figures are in `runs/signoff.csv`. Since then the scan structure and its constraints were changed at the cause of four of those classes (`runs/20_constraints_and_repair.rst`), and run J (`build/flowJ`, flow and constraints of 7f93311) built the full flow with them: setup -21.2 ps after the tree's repair (placement parasitics), -68.6 ps at global route with no overflow, and a detailed route with no violation left (2:59 on 8 threads, 39.1 GB peak). On run J's detailed route, the routed repair stage (0c8dd44, `runs/21_run_j.rst`) found that setup repair at global route had swapped 15 cells of one clock branch to SLVT, which clocked that branch about 60 ps early (`core_clk` skew 132.6 ps at SS); it returns them to LVT and holds the clock cells in setup repair. It took setup on the flow's extraction from -83.8 ps to -11.5 ps and hold to +5 ps before routing, with 133 nets over the slew or capacitance limit left. Routing only its 9,047 changed nets among the others' wires passed 43 GB at 20% of the first pass, so the stage now routes the whole design again along the guides, and that route was running when this was written. Run J's sign-off has not run, so the rows of `signoff/pending` keep run Hr's figures. RTL was frozen at 2782c63 and changed three times since (specification, section RTL freeze). The outline is 390.96 x 195.48 um (core). What is open is listed at the end.
+**Status: not signed off.** The latest sign-off run is run Hr's: run H's detailed route (`build/flowH`, RTL of 2a937b7, flow of 58be8c0) without the routed repair, filled and streamed (`build/flowHr`, configuration of 3929c36, `runs/18_run_h_route.rst`). Its verdict was SIGNOFF FAIL: function, equivalence, placement, grid, power, static drop, LVS, DRC, corners, parasitics, macros, constraints and exceptions passed; setup, hold, shift hold at the ring's output ports, transitions, clock slew, port skew and the scan ports' func budgets failed, each a row in `signoff/pending`, and its figures are in `runs/signoff.csv`. Since then the scan structure and its constraints were changed at the cause of four of those classes (`runs/20_constraints_and_repair.rst`), and run J (`build/flowJ`, flow and constraints of 7f93311) built the full flow with them: setup -21.2 ps after the tree's repair (placement parasitics), -68.6 ps at global route with no overflow, and a detailed route with no violation left (2:59 on 8 threads, 39.1 GB peak). On run J's detailed route, the routed repair stage (0c8dd44, `runs/21_run_j.rst`) found that setup repair at global route had swapped 15 cells of one clock branch to SLVT, which clocked that branch about 60 ps early (`core_clk` skew 132.6 ps at SS); it returns them to LVT and holds the clock cells in setup repair. Its repair took setup on the flow's extraction from -83.8 ps to -11.5 ps and hold to +5 ps before routing. Routing only its 9,047 changed nets among the others' wires passed 43 GB at 20% of the first pass, so the stage rerouted the whole design along the guides (2:55 on 8 threads, no violation left); that moved every clock net's wires, and together with the stage's clock driver steps it undid the repair: -175.3 ps of setup and -29.8 ps of hold on the flow's extraction. That database is not taken to sign-off. Run J's sign-off has not run, so the rows of `signoff/pending` keep run Hr's figures. RTL was frozen at 2782c63 and changed three times since (specification, section RTL freeze). The outline is 390.96 x 195.48 um (core). What is open is listed at the end.
 
 ![Routed layout of hje, run Hr](runs/hje_route_Hr.png)
 
@@ -77,7 +77,7 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 ## Open items
 
 - Sign-off: the last full run is run Hr's (run H's detailed route without the routed repair, `runs/18_run_h_route.rst`), and each failing item is a row in `signoff/pending` with run Hr's figure: setup -753 ps at SS in func (a scan link into an SI pin), hold -21.9 ps at FF, shift output hold -233 ps at the ring's output ports, 3,843 signal pins over the transition limit at SS, clock slew, shift port skew and the scan ports' func budgets. The constraint changes made since at their cause passed on run Hr's database in `--only` trials (`runs/20_constraints_and_repair.rst`: func setup -61.9 ps on logic, shift output hold, shift port skew and the scan port budgets pass), but no full sign-off of a run built with them (run J) has run yet.
-- Routed repair on run J (`runs/21_run_j.rst`): its repair session now runs to the end (setup -11.5 ps and hold at its 5 ps margin on the flow's extraction, 133 nets over the slew or capacitance limit, 9,047 nets changed). Routing only the changed nets passed 43 GB at 20% of the first pass; the stage now reroutes the whole design along the guides, and that route was still running at this commit. Its extraction, fill, GDS, views and sign-off have not run.
+- Routed repair on run J (`runs/21_run_j.rst`): its repair session runs to the end (setup -11.5 ps and hold at its 5 ps margin on the flow's extraction before routing, 9,047 nets changed). Routing only the changed nets passed 43 GB at 20% of the first pass; rerouting the whole design fitted (2:55, no violation) but moved the clock nets' wires, and with the clock step's driver changes left -175.3 ps of setup and -29.8 ps of hold. The repair needs a detailed route of the changed nets alone that fits in memory, and the clock step is to come out of it.
 - Setup in func on run J's extraction: -83.8 ps before repair on a lane pipe gate's enable, whose capture clock had been swapped to SLVT by setup repair at global route; -58.7 ps once the 15 cells were back to LVT; -22.9 ps after the first setup repair (the bucket's tag compare into `u_bucket.probe_candidate[1]`) and -11.5 ps after the last slew round (`g_lane[3].u_lane.u_pipe_gate.u_icg_split_3/ENA`).
 - Clock slew and skew: on run J's detailed route, 403 register clock pins were over 45 ps at SS, up to 130.5 ps, on leaf nets whose registers lie up to 125 um apart, where a clock gate's registers are scattered and the tree builder gave one leaf buffer registers that far apart (`runs/21_run_j.rst`). Stepping the drivers up does not mend them: after three rounds of the routed repair, 132 drivers still saw more than 40 ps at SS on the extracted wires. `core_clk` skew was 132.6 ps at SS on that route (the SLVT branch against those leaves); the figure after the routed repair is not measured yet.
 - Clock trunk: 496 of 2,908 trunk nets have wire below M6 on run J's detailed route, 253 of them a single leg of 1.1 to 1.9 um from a pin, outside the script's 1.0 um pin access window. Not passed, so its bad-input run on a routed database is still open.

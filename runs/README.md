@@ -27,7 +27,7 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | route-H | 2a937b7 (flow at 58be8c0, route script of 0482087) | detailed route; the routed repair stage did not finish (RSZ-0074 with the slew rounds, then out of memory in its ECO route) | -61.9 (extracted, before repair) | -1.00 | -21.9 | none | 0 router violations (3:05, 39.6 GB peak) | | [run H routed](18_run_h_route.rst), [route passes](19_route_passes.rst) |
 | route-Hr | as route-H (fill and GDS of 3929c36) | run H's detailed route without the routed repair, filled, GDS, full sign-off | -753 (sign-off, SS, func, scan link into SI) | | -15.7 (SS), -21.9 (FF); -233 (shift, ring outputs) | none | 0 router violations; DRC and LVS pass | 56.4% | [run H routed](18_run_h_route.rst) |
 | route-J | 7f93311 | detailed route; the routed repair, fill, GDS and sign-off not yet run | -68.6 (global route, before detailed route) | -0.83 | -1.2 (global route) | none | 0 router violations (2:59, 39.1 GB peak) | | [constraints and repair](20_constraints_and_repair.rst) |
-| eco-J | 7f93311 (routed repair of 0c8dd44) | routed repair on route-J; its reroute of the whole design, fill, GDS and sign-off not yet run | -83.8 (extracted, before repair); -11.5 (flow's estimate before routing) | -0.01 | +5.0 (margin, before routing) | 38 cells in the repair's global route | | | [run J](21_run_j.rst) |
+| eco-J | 7f93311 (routed repair of 0c8dd44) | routed repair on route-J, whole design rerouted, fill; not taken to sign-off | -83.8 (extracted, before repair); -11.5 (estimate before routing); -175.3 (extracted, after the reroute) | -17.96 | -29.8 (FF, after the reroute) | 38 cells in the repair's global route | 0 router violations (2:55 on 8 threads) | 43,494 design area, 57% | [run J](21_run_j.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
