@@ -187,5 +187,11 @@ clock nets' wires kept, which needs a detailed route of the changed nets alone t
 clock step does not belong in it: it mended few leaves (132 drivers still over 40 ps) and broke the balance.
 The slow leaves need the tree stage's change named above.
 
+``scripts/targets/clock_skew.tcl`` at SS on it (``5_3_eco_after.spef``): ``core_clk`` insertion 672.5 ps,
+skew 126.7 ps at the registers (132.6 ps before the repair) and 179.3 ps with the macro pins, whose lead is
+now 58.0 to 111.7 ps; ``ctl_clk`` insertion 48.0 ps under ``core_clk``'s (limit 30 ps); ring registers
+within 34.7 ps of their mean. Returning the SLVT branch to LVT took only 5.9 ps off the skew at the
+registers, since the late leaves and the clock step's changes set the spread.
+
 This database is not taken to sign-off, and the views are not rebuilt from it: its fill and GDS ran, and the
 committed views stay those of run Hr.

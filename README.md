@@ -79,7 +79,7 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 - Sign-off: the last full run is run Hr's (run H's detailed route without the routed repair, `runs/18_run_h_route.rst`), and each failing item is a row in `signoff/pending` with run Hr's figure: setup -753 ps at SS in func (a scan link into an SI pin), hold -21.9 ps at FF, shift output hold -233 ps at the ring's output ports, 3,843 signal pins over the transition limit at SS, clock slew, shift port skew and the scan ports' func budgets. The constraint changes made since at their cause passed on run Hr's database in `--only` trials (`runs/20_constraints_and_repair.rst`: func setup -61.9 ps on logic, shift output hold, shift port skew and the scan port budgets pass), but no full sign-off of a run built with them (run J) has run yet.
 - Routed repair on run J (`runs/21_run_j.rst`): its repair session runs to the end (setup -11.5 ps and hold at its 5 ps margin on the flow's extraction before routing, 9,047 nets changed). Routing only the changed nets passed 43 GB at 20% of the first pass; rerouting the whole design fitted (2:55, no violation) but moved the clock nets' wires, and with the clock step's driver changes left -175.3 ps of setup and -29.8 ps of hold. The repair needs a detailed route of the changed nets alone that fits in memory, and the clock step is to come out of it.
 - Setup in func on run J's extraction: -83.8 ps before repair on a lane pipe gate's enable, whose capture clock had been swapped to SLVT by setup repair at global route; -58.7 ps once the 15 cells were back to LVT; -22.9 ps after the first setup repair (the bucket's tag compare into `u_bucket.probe_candidate[1]`) and -11.5 ps after the last slew round (`g_lane[3].u_lane.u_pipe_gate.u_icg_split_3/ENA`).
-- Clock slew and skew: on run J's detailed route, 403 register clock pins were over 45 ps at SS, up to 130.5 ps, on leaf nets whose registers lie up to 125 um apart, where a clock gate's registers are scattered and the tree builder gave one leaf buffer registers that far apart (`runs/21_run_j.rst`). Stepping the drivers up does not mend them: after three rounds of the routed repair, 132 drivers still saw more than 40 ps at SS on the extracted wires. `core_clk` skew was 132.6 ps at SS on that route (the SLVT branch against those leaves); the figure after the routed repair is not measured yet.
+- Clock slew and skew: on run J's detailed route, 403 register clock pins were over 45 ps at SS, up to 130.5 ps, on leaf nets whose registers lie up to 125 um apart, where a clock gate's registers are scattered and the tree builder gave one leaf buffer registers that far apart (`runs/21_run_j.rst`). Stepping the drivers up does not mend them: after three rounds of the routed repair, 132 drivers still saw more than 40 ps at SS on the extracted wires. `core_clk` skew was 132.6 ps at SS on that route (the SLVT branch against those leaves), and 126.7 ps (179.3 ps with the macro pins) after the routed repair and its reroute.
 - Clock trunk: 496 of 2,908 trunk nets have wire below M6 on run J's detailed route, 253 of them a single leg of 1.1 to 1.9 um from a pin, outside the script's 1.0 um pin access window. Not passed, so its bad-input run on a routed database is still open.
 - `ctl_clk` insertion against `core_clk`: -47.2 ps at FF on run J's detailed route (-25.6 ps at SS).
 - Hand-off views are built from run Hr and committed in `views/` and `doc/pin_map.rst`; they have not been rebuilt from run J. On run Hr, `make views` failed on the FF model's clock-to-output of three `ring_out` bits (4.02 to 4.04% against 4%).
