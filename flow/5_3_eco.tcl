@@ -190,79 +190,13 @@ proc hold_clock_cells {hold} {
   }
 }
 
-# Strengthen the clock drivers over the clock slew limit
-# The tree's leaf nets were sized with clock wire estimated on M6, but they reach their registers on the
-# signal layers, so some leaves and a few trunk nets are slow (run Hr: 106.8 ps at TT on 247 clock pins,
-# against 45 ps). Each driver whose loads see more than 40 ps at the slow corner, on the extracted wires, is
-# stepped up one size, three times at most. The limit leaves 5 ps for the routing of the resized cells' pins.
-proc clock_slew_drivers {limit} {
-  set drivers {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        continue
-      }
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq "NULL" || $pin eq ""} {
-        continue
-      }
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$driver ne "" && $worst > $limit} {
-      dict set drivers [$driver getName] $worst
-    }
-  }
-  return $drivers
-}
-proc next_size {master} {
-  set ladders {
-    BUF {x2 x3 x4 x6f x8 x12 x16f x24}
-    ICG {x1 x2 x3 x4 x5}
-  }
-  if {![regexp {^(BUF|ICG)(x[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
-    return ""
-  }
-  set ladder [dict get $ladders $kind]
-  set index [lsearch -exact $ladder $size]
-  if {$index < 0 || $index == [llength $ladder] - 1} {
-    return ""
-  }
-  return $kind[lindex $ladder [expr {$index + 1}]]$suffix
-}
-set clock_slew_limit 40.0
-for {set round 0} {$round < 3} {incr round} {
-  set drivers [clock_slew_drivers $clock_slew_limit]
-  set resized 0
-  set stuck {}
-  dict for {name slew} $drivers {
-    set inst [[ord::get_db_block] findInst $name]
-    set bigger [next_size [[$inst getMaster] getName]]
-    if {$bigger eq ""} {
-      lappend stuck "$name ([[$inst getMaster] getName], [format %.1f $slew] ps)"
-      continue
-    }
-    replace_cell $name $bigger
-    incr resized
-  }
-  puts "eco: clock round $round, [dict size $drivers] drivers over $clock_slew_limit ps, $resized resized"
-  if {[llength $stuck] > 0} {
-    puts "eco: no larger cell for [join $stuck {, }]"
-  }
-  # The resized drivers' nets keep their routed wires, so their extracted parasitics are read again
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/5_3_eco_before.spef
-  }
-  if {$resized == 0} {
-    break
-  }
-}
+# The clock drivers are left as the tree stage sized them
+# A step that stepped up every clock driver whose loads saw more than 40 ps at SS (373 steps in three rounds
+# on run J) mended few leaves, since the slow ones are long leaf wires (132 drivers still over 40 ps), and it
+# moved each resized branch's arrival without regard to the tree's balance: after run J's reroute the macros
+# led the registers by up to 111.7 ps at SS and a hold path had 108 ps between its clocks at FF. It was
+# taken out; the slow leaves are a change to the tree stage.
+
 # Repair hold, then setup
 # Hold is repaired at the fast corner on the extracted parasitics. Setup repair then keeps the hold slack
 # that it finds. Both keep 5 ps for the routing of the changed nets: on run Hr the flow's extraction gave the

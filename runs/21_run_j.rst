@@ -184,7 +184,8 @@ to BUFx24, ``macro_clock_buffer_6`` from BUFx4 to BUFx12), each of which moved i
 without regard to the balance that the tree stage had set; and every clock net was routed again, so the
 arrivals on which the repair had fixed hold and setup moved once more. The repair is only valid with the
 clock nets' wires kept, which needs a detailed route of the changed nets alone that fits in memory, and the
-clock step does not belong in it: it mended few leaves (132 drivers still over 40 ps) and broke the balance.
+clock step does not belong in it: it mended few leaves (132 drivers still over 40 ps) and broke the balance,
+so it was taken out of the stage after this run.
 The slow leaves need the tree stage's change named above.
 
 ``scripts/targets/clock_skew.tcl`` at SS on it (``5_3_eco_after.spef``): ``core_clk`` insertion 672.5 ps,

@@ -50,7 +50,7 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 | `make trial-route` | A trial global route of the placed design, for the congestion map |
 | `make cts` | Scan chain stitching, clock trees with their balance and the moves of registers that arrive far from their gate's mean, then timing repair after the tree |
 | `make global-route`, `make detail-route`, `make gds` | Global route with setup and hold repair on its parasitics (overflow stops it), detailed route, fill and the final database, and the GDS |
-| `make eco` | Hold, setup and slew repair on the routed database with extracted parasitics (slew in rounds that hold the nets with little setup slack), then, in a second session, routing of only the changed nets, with antenna repair; fill reads its database |
+| `make eco` | Hold, setup and slew repair on the routed database with extracted parasitics (slew in rounds that hold the nets with little setup slack; the clock tree's cells returned to LVT and held in setup repair), then, each in a session of its own, a global route of the changed nets, a detailed route of the whole design along the guides, and the extraction; fill reads its database |
 | `make signoff` | Everything above to the GDS, then `make views` (sign-off compares the committed views with them), `signoff run`, the project's target scripts (`scripts/targets/run_all.sh`) and the scan shift simulation (`tests/scan_shift/run.sh`) |
 | `make views` | Hand-off views of the routed block: GDS, LEF, a Liberty model per corner (each written in its own session), netlist, SPEF and SDC, in `build/views` |
 | `make chip-grade` | The grade's chip-level set-up script (`integration/hje_chip_grade.tcl`) sourced in a small top that times the block's models at SS, TT and FF |
