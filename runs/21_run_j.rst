@@ -196,3 +196,8 @@ registers, since the late leaves and the clock step's changes set the spread.
 
 This database is not taken to sign-off, and the views are not rebuilt from it: its fill and GDS ran, and the
 committed views stay those of run Hr.
+
+A trial after this run (``build/drt_test``, outside the flow) routed from the repair's global route with the
+guides of the 93,712 wired nets removed, so that the router would only route the changed nets: at 10% of its
+first pass it held 17.8 GB after 4:42, and the machine passed 39 GB before 20%, so it was stopped. Removing
+the guides does not bound the router's memory; routing the changed nets alone is still open.
