@@ -85,17 +85,10 @@ detail-route: global-route
 	  -- $(OPENROAD) flow/5_2_detail_route.tcl
 
 # Repair on the routed design, on the path to the GDS
-# The repair, the global route, the detailed route and the extraction are stages of their own, so that a stop
-# during the routing keeps the repair, and the detailed router has a session to itself.
+# Threshold voltage swaps only, so that every wire stays as routed (flow/5_3_eco.tcl says why).
 eco: detail-route
-	$(STAGE) 5_3_eco_repaired $(FLOW_DIR)/5_3_eco_repaired.odb $(FLOW_DIR)/5_2_detail_route.key flow/5_3_eco.tcl \
+	$(STAGE) 5_3_eco $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_2_detail_route.key flow/5_3_eco.tcl flow/vt_swap.tcl \
 	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_eco.tcl
-	$(STAGE) 5_3_eco_groute $(FLOW_DIR)/5_3_eco_groute.odb $(FLOW_DIR)/5_3_eco_repaired.key flow/5_3_eco_groute.tcl \
-	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_eco_groute.tcl
-	$(STAGE) 5_3_eco_droute $(FLOW_DIR)/5_3_eco_droute.odb $(FLOW_DIR)/5_3_eco_groute.key flow/5_3_eco_droute.tcl \
-	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_eco_droute.tcl
-	$(STAGE) 5_3_eco $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco_droute.key flow/5_3_eco_route.tcl \
-	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_eco_route.tcl
 
 fill: eco
 	$(STAGE) 6_final $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/5_3_eco.key flow/5_3_fill.tcl $(TIMED_COMMON) \
@@ -161,6 +154,7 @@ ci:
 	$(MAKE) ci-flow || status=1; \
 	BENCH_MODEL_ONLY=1 bash tests/run_bench.sh || status=1; \
 	bash tests/reset_x/run.sh || status=1; \
+	bash tests/vt_swap_bad/run.sh || status=1; \
 	wait $$function_pid || status=1; \
 	cat build/ci/function.log; \
 	exit $$status

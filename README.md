@@ -44,17 +44,18 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the flow through global placement with its checks, the model and case checks, the four-state reset simulation, the sign-off groups lock, design, bench, coverage and mutants (beside the flow), and the early sign-off check on the placed database |
+| `make ci` | The test command: the flow through global placement with its checks, the model and case checks, the four-state reset simulation, the routed repair's checks on bad inputs, the sign-off groups lock, design, bench, coverage and mutants (beside the flow), and the early sign-off check on the placed database |
 | `bash tests/run_bench.sh` | The twelve testbench runs in Verilator, with the reference model's own checks |
 | `make place` | Synthesis, scan flip-flops, floorplan, pins, power grid and placement, each stage saved in `build/flow` |
 | `make trial-route` | A trial global route of the placed design, for the congestion map |
 | `make cts` | Scan chain stitching, clock trees with their balance and the moves of registers that arrive far from their gate's mean, then timing repair after the tree |
 | `make global-route`, `make detail-route`, `make gds` | Global route with setup and hold repair on its parasitics (overflow stops it), detailed route, fill and the final database, and the GDS |
-| `make eco` | Hold, setup and slew repair on the routed database with extracted parasitics (slew in rounds that hold the nets with little setup slack; the clock tree's cells returned to LVT and held in setup repair), then, each in a session of its own, a global route of the changed nets, a detailed route of the whole design along the guides, and the extraction; fill reads its database |
+| `make eco` | Timing repair on the routed database with extracted parasitics, by threshold voltage swaps only (the three cell flavors share their abstracts, so every wire stays as routed): the clock tree's cells back to LVT, then setup and hold swaps on the failing paths; fill reads its database |
 | `make signoff` | Everything above to the GDS, then `make views` (sign-off compares the committed views with them), `signoff run`, the project's target scripts (`scripts/targets/run_all.sh`) and the scan shift simulation (`tests/scan_shift/run.sh`) |
 | `make views` | Hand-off views of the routed block: GDS, LEF, a Liberty model per corner (each written in its own session), netlist, SPEF and SDC, in `build/views` |
 | `make chip-grade` | The grade's chip-level set-up script (`integration/hje_chip_grade.tcl`) sourced in a small top that times the block's models at SS, TT and FF |
 | `bash tests/targets_bad/run.sh DB.odb` | Each target script run on a bad copy of a database, to show that it fails |
+| `bash tests/vt_swap_bad/run.sh` | The routed repair's own checks (flavor abstracts alike, only flavors changed) on a good input and four bad ones; part of `make ci` |
 
 Every stage reruns when the content of its inputs changes. `build/` is a work folder and can be a link to a cache folder.
 
