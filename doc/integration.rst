@@ -22,19 +22,17 @@ a header that names the command and the database that wrote it, and
 ``make views VIEW_COMMIT=views`` copies them there once every check has
 passed. The GDS, netlist and SPEF are never committed.
 
-The committed abstract, timing models and pin map come from run Hr
-(``runs/18_run_h_route.rst``): run H's detailed route, filled and streamed
-without the routed repair stage, which did not finish. That database is not
-signed off, and its misses are listed in ``signoff/pending``. ``make views``
-on it (``flow/views.sh`` of 3929c36) built and read back every view and
-passed the SS and TT comparisons, but failed the FF one on three of 3,459
-figures: the clock-to-output of ``ring_out[537]``, ``ring_out[529]`` and
-``ring_out[489]`` is 194.2 to 194.7 ps in the FF model against 186.7 to
-187.1 ps in the block's own timing, 4.0% over, against the 4% allowed. The
-FF model is therefore up to 7.5 ps late on those outputs, which is
-optimistic for hold at the chip level by that much. The views were copied
-into ``views/`` and ``doc/pin_map.rst`` with the same commands as
-``VIEW_COMMIT``, and sign-off's ``rebuilt`` check passed on them (5 of 5).
+The committed abstract, timing models and pin map come from run J
+(``runs/22_run_j_release.rst``): run J's detailed route after the routed
+repair stage of 97f7c05 (threshold voltage swaps only, so every wire stays
+as routed), filled and streamed. That database is not signed off, and its
+misses are listed in ``signoff/pending``. ``make views`` on it built and read
+back every view and passed the SS, TT and FF comparisons with the block's own
+timing (largest differences 5.24 ps at SS and 4.29 ps at TT on the
+clock-to-output of ``scan_out[15]``, 14.85 ps of 704.2 ps at FF, within the
+4% allowed), and copied the abstract, the timing models and the pin map into
+``views/`` and ``doc/pin_map.rst``. The abstract and pin map are the same as
+those of run Hr, whose pins and outline are the same.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +103,9 @@ writer times every arc with the late analysis's slews). When you check hold
 at SS on paths that start at the block's outputs, the SS model is
 optimistic by the gap between the latest and the earliest arrival.
 ``make views`` lists that gap for each output group in ``compare_ss.txt``
-in the view folder. On run B it was 129 to 202 ps; on run Hr it is 68.4 to
-270.1 ps (``ring_out`` 68.4 to 82.3 ps, ``scan_out`` up to 270.1 ps).
+in the view folder. On run B it was 129 to 202 ps, on run Hr 68.4 to
+270.1 ps, and on run J 69.2 to 262.4 ps (``ring_out`` 69.2 to 84.8 ps,
+``scan_out`` up to 262.4 ps).
 
 ``make views`` compares every model with the block's own timing at its
 corner (input setup and hold, clock-to-output and input capacitance) and
@@ -209,6 +208,35 @@ take one tester clock at 200 MHz. The shift constraints call it
 ``scan_clk`` at ``core_clk`` and ``ctl_clk`` and ``scan_ring_clk`` at
 ``ring_clk``, with the same waveform, so that the ring ports' shift budgets
 count from the ring registers' own arrival, as in ``func``.
+
+The timing models carry each clock pin's insertion delay, from the pin to
+the block's registers and macros, as its earliest and latest clock tree
+path. ``make chip-grade`` read them from run J's models at 15e8073
+(``runs/22_run_j_release.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 491.1 to 725.0
+     - 363.8 to 552.0
+     - 292.0 to 451.3
+   * - ``ctl_clk``
+     - 490.9 to 623.0
+     - 358.3 to 450.6
+     - 280.8 to 349.7
+   * - ``ring_clk``
+     - 192.8 to 279.3
+     - 147.0 to 210.5
+     - 120.9 to 174.6
+
+The spread within each pin's range is the block's own skew with the macro
+clock pins counted, which is over the 80 ps target at SS and listed in
+``signoff/pending``.
 
 
 Resets

@@ -127,3 +127,21 @@ The SS and TT models have no arc for the earliest clock to output, which the com
 tolerance (262.4 ps on ``scan_out[15]`` at SS); the FF model is the hold view. The abstract and the pin map
 came out the same as run Hr's (the pins and outline are fixed); the three timing models changed and are
 committed.
+
+Chip-level grade on run J's models (``tests/chip_grade/run.sh build/views`` and ``bad_inputs.sh``, 15e8073)
+-------------------------------------------------------------------------------------------------------
+
+The grade's chip-level script, sourced in the small top that instantiates the block, timed every block pin
+in use at SS, TT and FF with the chip's registers balanced to the models' insertion delays::
+
+  chip_grade: core_clk registers early 593.71 late 757.22, block pin 61.92, model insertion 491.12 to 725.03
+  chip_grade: ctl_clk registers early 545.59 late 697.24, block pin 68.61, model insertion 490.86 to 623.03
+  chip_grade: ring_clk registers early 278.04 late 351.54, block pin 69.60, model insertion 192.75 to 279.26
+  ...
+  chip_grade: PASS, every block pin in use is timed at SS, TT and FF, with the registers balanced to the models
+
+(SS lines shown; TT: ``core_clk`` 363.78 to 552.03, ``ctl_clk`` 358.25 to 450.57, ``ring_clk`` 146.97 to
+210.51 ps; FF: 291.96 to 451.27, 280.82 to 349.65 and 120.89 to 174.64 ps.) The small top's own slacks are
+not the block's: at FF it reports hold -39.36 ps on ``s_key_tready`` and -16.13 ps on ``s_axil_rvalid``,
+where the top's registers sit directly at the pins with no chip-level hold repair. The four bad inputs
+(late and early model insertion, a fixed ring chain, models without a timed tree) were each rejected.
