@@ -58,3 +58,26 @@ within 30 ps of ``core_clk``. The leaf split did not move ``core_clk`` skew much
 after the tree), and the skew is the spread of registers about their own gate's mean. Run K has not been
 routed: its detailed route needs the machine alone for three hours (39 GB), which the release run of run J
 did not leave.
+
+Where run K's ``core_clk`` spread comes from
+-------------------------------------------
+
+``build/clk_an/spread.tcl`` (an analysis script, not part of the flow) measured every ``core_clk`` register's
+clock arrival at SS on run K's global route database with placement parasitics, with the flow's own measure
+(``clock_arrival::measure``, without the sign-off derates), and grouped the registers by clock gate and by
+leaf net:
+
+- 13,236 registers from 526.9 to 634.6 ps (mean 554.4 ps); 359 gates whose means lie from 539.6 to 575.3 ps.
+- 13,069 registers lie within 10 ps of their gate's mean; 9 lie 30 ps or more after it.
+- The latest are two registers on ``net96183`` (+74.4 ps from their gate's mean), driven by ``wire96190``
+  (``BUFx12f_ASAP7_75t_SL``), a long-wire buffer that timing repair put on a clock leaf after the tree, and
+  ``net96182`` behind ``wire96189`` (+15.6 ps). These buffers drive nets that are not typed as clock nets,
+  so the clock cell hold does not cover them, and setup repair made them SLVT.
+- An ungated register behind a delay chain (``clock_delay_39_1``, +47.0 ps) and one split leaf
+  (``clock_leaf_split_30_net``, three registers, +35.3 ps) come next.
+- Three leaves have 45 to 49 ps between their own registers over less than 26 um (for example
+  ``clknet_2_3__leaf_u_control.g_counter[4].counter_clk``, 10 registers over 8.9 um), which the analysis did
+  not explain.
+
+So the next change is to keep timing repair's buffering off the clock leaves (the tree stage's slew repair
+and the leaf split serve them), and to read the three leaves with a spread of their own.
