@@ -66,6 +66,9 @@ architecture gets the same review and adds its rows here.
        route without overflow, detailed route with no violation left. Run J
        (``runs/21_run_j.rst``): global route without overflow, detailed route
        with no violation left in 2:59 on 8 threads.
+       Run J's release sign-off (``runs/22_run_j_release.rst``): the routed
+       repair swaps flavors only, so the detailed route's wires are signed
+       off as routed.
    * - R5
      - At FF only the 7% on the capture clock was applied. A hold path
        with 100 ps of non-common clock on each side needs about 18 ps of
@@ -77,7 +80,9 @@ architecture gets the same review and adds its rows here.
      - Sign-off timing at SS and FF, with the grade script read in both.
        Routed (run Hr): sign-off's corners check passes (11 of 11) with the
        grade script read at SS, TT and FF; setup and hold misses are listed in
-       ``signoff/pending``. Run J has not reached sign-off yet.
+       ``signoff/pending``. Run J's release sign-off: corners 11 of 11 again;
+       setup -15.8 ps at SS in func on 29 endpoints, hold -18.8 ps at FF on
+       159 endpoints and -3.1 ps at TT on 3 (``runs/22_run_j_release.rst``).
    * - R6
      - A 32-byte key built as one beat and probed as two beats with an empty
        second beat has the same length but hashes one more beat, so the
@@ -111,9 +116,10 @@ architecture gets the same review and adds its rows here.
        (``runs/20_constraints_and_repair.rst``). In ``func`` the links into
        ``SI`` are false paths within a domain, proved by
        ``scripts/targets/scan_select.tcl``, and bounded as crossings through
-       the lockup latches. Not yet measured on a routed run of the new
-       chains: run J's routed repair and its sign-off have not finished
-       (``runs/21_run_j.rst``).
+       the lockup latches. Release run of run J (``runs/22_run_j_release.rst``):
+       shift hold with ``scan_en`` free -0.5 ps at SS and -18.8 ps at FF,
+       shift setup 1,514.8 ps at SS; sign-off's shift output hold and port
+       skew pass; the scan shift simulation passes 16 of 16 chains.
    * - R8
      - A cut beside dispatch is crossed by heap write data, staging read
        data and beat 0 (768 wires) plus about 100 control wires, 85% of the
@@ -151,7 +157,9 @@ architecture gets the same review and adds its rows here.
        Routed (run Hr): ring registers within 47.0 ps of the ring's mean at SS
        (over the 40 ps) and 23.1 ps at FF; ring skew 63.7 ps at SS. Run J's
        detailed route before the routed repair: within 28.4 ps at SS and
-       15.5 ps at FF, ring skew 42.9 ps at SS (``runs/21_run_j.rst``).
+       15.5 ps at FF, ring skew 42.9 ps at SS (``runs/21_run_j.rst``). Release
+       run of run J, after the routed repair: the same, 28.4 ps at SS and
+       15.5 ps at FF (``runs/22_run_j_release.rst``).
    * - R12
      - A macro tap 50 ps early at FF is about 100 ps early at SS, over the
        80 ps skew. A macro on a port path would break the 30 ps port window,
@@ -169,7 +177,10 @@ architecture gets the same review and adds its rows here.
        route before the routed repair: lead 44.0 to 99.6 ps at SS and 26.5 to
        46.9 ps at FF, skew with the macro pins 165.6 ps at SS and 98.6 ps at
        FF, with one branch swapped to SLVT by setup repair; the routed repair
-       returns it to LVT (``runs/21_run_j.rst``).
+       returns it to LVT (``runs/21_run_j.rst``). Release run of run J: lead
+       48.4 to 70.2 ps at SS and 27.0 to 42.5 ps at FF, skew with the macro
+       pins 131.8 ps at SS and 99.9 ps at FF (the registers' own spread);
+       hold buffers 3.71% of cell area (``runs/22_run_j_release.rst``).
    * - R13
      - An isolated 256-byte probe (9 segments) takes 22 cycles through the
        reorder buffer against 20, and the plan had measured one-beat
@@ -211,7 +222,9 @@ architecture gets the same review and adds its rows here.
        ps at FF on ``ring_out[199]``. The script now counts the tester clock
        under both of its names (``scan_clk`` and ``scan_ring_clk``), since
        the ring ports' shift budgets count from the ring's arrival (see R7).
-       Not yet run on run J, whose routed repair has not finished.
+       Release run of run J: all 14,441 register clock pins reached by the
+       tester clock; shift hold -0.5 ps at SS and -18.8 ps at FF, on paths
+       the flavor-swap repair could not slow (``runs/22_run_j_release.rst``).
    * - S2
      - A table clear was not ordered against keys, so a build accepted
        before the clear could write its entry after the walk had passed

@@ -145,3 +145,132 @@ in use at SS, TT and FF with the chip's registers balanced to the models' insert
 not the block's: at FF it reports hold -39.36 ps on ``s_key_tready`` and -16.13 ps on ``s_axil_rvalid``,
 where the top's registers sit directly at the pins with no chip-level hold repair. The four bad inputs
 (late and early model insertion, a fixed ring chain, models without a timed tree) were each rejected.
+
+The routed repair's extraction dropped the router's patch shapes
+----------------------------------------------------------------
+
+The release run's LVS and DRC failed on the GDS of this database (``build/signoff/hje`` of the release
+checkout)::
+
+  FAIL  lvs          6 of 7 items passed
+        fail gds/wires: 12 wires, vias or pins of the database are missing from the GDS: on M2 at 190.374
+        20.943 um, on M2 at 200.634 22.023 um, on M2 at 194.376 28.503 um, ... and 7 more
+  FAIL  drc          2 of 8 items passed
+        fail rule/V1.M2.EN.2: 37000 of 'enclosure of V1 by M2 on one side : 5nm' ...
+        fail rule/M2.S.6: 662 ..., rule/M3.S.6: 4542 ..., rule/M4.S.2: 6 ..., rule/V1.S.3: 11 ...
+
+Run Hr's GDS had passed both. The first five places are at ``SDFHx1_ASAP7_75t_L`` registers that the
+repair had not swapped (their masters are the same in the detailed route). The DEF written from the
+repair's database had 258,929 routing segments against 2,329,401 in the detailed route's, and none of its
+166,871 patch rectangles. Three sessions on the detailed route, each writing a DEF, found the cause: with
+nothing done, or with one ``replace_cell``, the DEF kept all 2,329,401 segments; after ``extract_parasitics``
+it had 258,929. The extraction rewrites the wires it reads and drops the router's patches, and the repair
+session then saved that database.
+
+The extraction now runs in a session of its own that saves no database (``flow/5_3_extract.tcl``, stage
+``5_3_extract``), and the repair session reads its SPEF. The repair session also counts the codes of every
+net's wire when it loads the database and again before it saves it, and stops if they differ
+(``vt_check_wire_codes``); on the detailed route they are 5,293,032, and on the database that the release run
+streamed 983,200. ``tests/vt_swap_bad/wires.tcl`` shows the check failing on that bad input: after an
+extraction in the same session it stopped with ``the wires hold 983200 codes against 5293032 as routed``.
+
+The repair was run again with the two sessions on run J's detailed route (run Jb, ``build/flowJ`` of the main
+checkout): the same 1,705 swaps and the same timing on the flow's extraction (setup -15.77 ps, hold
+-18.82 ps), the wire check passed, and ``signoff run --only lvs,drc`` on its GDS gave::
+
+  PASS  lvs          7 of 7 items passed
+
+Release run
+-----------
+
+A clean clone of main at 15e8073 in ``/work/release`` (its ``build/`` a link to an empty cache folder into
+which run J's flow folder was copied, so that every content-keyed stage to the GDS was up to date and the
+figures come from that one database), then::
+
+  make signoff FLOW_DIR=build/flowJ SIGNOFF_ARGS=--record
+
+``make views`` rebuilt and read back every view, and the three models passed their comparisons as above;
+``signoff run`` then gave (``runs/signoff.csv``, recorded by that run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Verdict
+     - What failed
+   * - lock, rebuilt (5 of 5), size, structure, design, coverage, bench (17 of 17), equiv, gatesim (24 of 24),
+       mutants, rtl, placement, grid, power, macros, parasitics, corners (11 of 11), ir, exceptions,
+       constrained
+     - PASS
+     - 
+   * - lvs
+     - FAIL, 6 of 7
+     - ``gds/wires``: the patch shapes, see above
+   * - drc
+     - FAIL, 2 of 8
+     - ``gds/wires`` and five rules, from the same cause
+   * - routing
+     - FAIL, 5 of 25
+     - corner spacing on M2 to M7 (1,167, 9,867, 3,926, 862, 16 and 2 markers) and end-of-line rules, from the
+       same cause; the command notes ``no wire has a patch: extract_parasitics drops them, so write the
+       database and the DEF before it``
+   * - crossings
+     - FAIL, 2 of 3
+     - ``u_ring_sync.stage[0]`` feeds ``scan_lockup_1`` as well as its second stage
+   * - slack
+     - FAIL, 31 of 38
+     - setup -15.8 ps at SS in func (29 of 17,910 endpoints), hold -18.8 ps at FF in func (159) and shift
+       (165), -3.1 ps at TT (3); the pending rows for output setup and output hold, which now pass
+   * - electrical
+     - OPEN, 7 of 13
+     - signal transitions, 3,855 pins over at SS, 1,135 at TT, 730 at FF, as listed
+   * - clocks
+     - FAIL, 17 of 20
+     - clock transitions, 120.5 ps at TT on 218 of 14,420 pins; the pending row for shift port skew, which
+       now passes
+   * - sdc
+     - FAIL, 24 of 26
+     - the pending rows for the scan ports' func budgets, which now pass
+
+The verdict line::
+
+  SIGNOFF FAIL hje (not signed off): 21 passed; failed: crossings, routing, drc, lvs, slack, clocks, sdc;
+  open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+The run took 10,440 s on 8 jobs, most of it in the routing group, which checked the database in several
+tilings once it found markers. The rows that now pass were taken out of ``signoff/pending``, and the rows that fail carry this run's
+figures. The project's target scripts and the scan shift simulation ran on the same database
+(``/var/cache/hje-release/flowJ/6_final.odb``) with the scripts of 15e8073, beside the sign-off run
+(``scripts/targets/run_all.sh`` with ``TARGET_WORK=build/targets_rel``, ``tests/scan_shift/run.sh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``clock_skew`` SS
+     - FAIL: ``core_clk`` 131.8 ps (the same with the macro pins, lead 48.4 to 70.2 ps); ``ctl_clk`` 25.2 ps;
+       ``ring_clk`` 42.9 ps, 28.4 ps from the ring mean; ``ctl_clk`` less ``core_clk`` -54.2 ps
+   * - ``clock_skew`` FF
+     - FAIL: ``core_clk`` 99.9 ps (lead 27.0 to 42.5 ps); ``ring_clk`` 27.3 ps, 15.5 ps from the mean;
+       ``ctl_clk`` less ``core_clk`` -56.5 ps
+   * - ``shift_timing`` SS and FF
+     - FAIL: shift hold -0.5 ps at SS and -18.8 ps at FF; setup 1,514.8 and 1,889.8 ps; 14,441 of 14,441
+       register clock pins reached by the tester clock
+   * - ``clock_trunk``
+     - FAIL: 495 of 2,908 trunk nets with wire below M6
+   * - ``slvt_share``, ``hold_share``, ``utilization``
+     - PASS: 6.46%, 3.71%, 56.4%
+   * - ``scan_chains``, ``scan_select``, ``reset_x``
+     - PASS: 16 chains of 900 and 901
+   * - scan shift simulation
+     - PASS: 16 of 16 chains (338 s)
+
+``ctl_clk`` now arrives 54.2 ps before ``core_clk`` at SS, against 25.6 ps on the detailed route before the
+repair: the 15 tree cells of one ``core_clk`` branch that went back to LVT made that branch, and so
+``core_clk``'s mean, later.
+
+``signoff run signoff/hje.toml --release`` runs the whole sign-off again under the release bars, about two
+and a half hours on this machine; it was started on the same database and stopped after two minutes, since
+with eight rows in ``signoff/pending`` its bar (nothing may be open) cannot pass. Release 1.0 is therefore
+released, not signed off.

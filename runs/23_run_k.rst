@@ -81,3 +81,48 @@ leaf net:
 
 So the next change is to keep timing repair's buffering off the clock leaves (the tree stage's slew repair
 and the leaf split serve them), and to read the three leaves with a spread of their own.
+
+Runs K2 and K3
+--------------
+
+Run K2 built the tree with the R and SL flavors held back, so that the long-wire buffers of the tree's own
+repair would be LVT, as the specification says the tree is. At global route ``core_clk`` skew went from
+120.3 to 142.1 ps at SS (setup -34.85 ps): the LVT buffers are slower, and the few leaves behind them came
+later still. The change was taken back (branch k, 776c4e6).
+
+Run K3 is run K with the scan chain stage's change for the release run's ``crossings`` failure: each
+synchronizer first stage sits just before its own second stage in the scan order, so its QN drives only that
+register's D and SI. ``build/flowK/scan_chains.txt`` now has all three pairs adjacent, and
+``u_ring_sync.stage[0]`` follows ``scan_lockup_4`` into ``u_ring_sync.stage[1]``. At global route (branch k
+at 776c4e6, ``build/flowK``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run K
+     - Run K2
+     - Run K3
+   * - Setup at global route, worst (TNS)
+     - -30.09 ps (-208.8 ps)
+     - -34.85 ps (-168.4 ps)
+     - -26.42 ps (-61.0 ps)
+   * - Hold at global route, worst
+     - -0.92 ps
+     - -0.56 ps
+     - -0.40 ps
+   * - ``core_clk`` skew at SS, registers / with the macro pins
+     - 120.3 / 155.0 ps
+     - 142.1 / 176.8 ps
+     - 120.4 / 155.1 ps
+   * - ``ring_clk`` skew, largest distance from the ring mean
+     - 28.1 ps, 22.8 ps
+     - 26.9 ps, 21.7 ps
+     - 20.3 ps, 15.4 ps
+   * - ``ctl_clk`` insertion less ``core_clk``'s
+     - -3.4 ps
+     - -3.4 ps
+     - -3.4 ps
+
+Run K3's stages to global route are kept in ``build/flowK``; its flow is merged into main after release 1.0,
+so that ``make detail-route FLOW_DIR=build/flowK`` on main finds them up to date.

@@ -30,6 +30,8 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | eco-J | 7f93311 (routed repair of 0c8dd44) | routed repair on route-J, whole design rerouted, fill; not taken to sign-off | -83.8 (extracted, before repair); -11.5 (estimate before routing); -175.3 (extracted, after the reroute) | -17.96 | -29.8 (FF, after the reroute) | 38 cells in the repair's global route | 0 router violations (2:55 on 8 threads) | 43,494 design area, 57% | [run J](21_run_j.rst) |
 | eco-J2 | 7f93311 (routed repair of 97f7c05) | routed repair by flavor swaps on route-J (no reroute), fill, GDS, views, release sign-off | -83.8 before, -15.77 after (extracted) | -0.05 | -18.82 (220 endpoints, flow's extraction) | none | wires of route-J, unchanged | | [run J release](22_run_j_release.rst) |
 | grt-K | 7f15f98 (branch k) | global route; not routed in detail | -30.09 (global route) | -0.21 | -0.92 | none | | 43,149 design area, 56% | [run K](23_run_k.rst) |
+| grt-K2 | 49c1b4a (branch k) | global route; tree built with R and SL held back, taken back | -34.85 (global route) | -0.17 | -0.56 | none | | | [run K](23_run_k.rst) |
+| grt-K3 | 776c4e6 (branch k, merged after release 1.0) | global route; synchronizer first stages linked to their second stages | -26.42 (global route) | -0.06 | -0.40 | none | | | [run K](23_run_k.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
