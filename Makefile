@@ -86,8 +86,11 @@ detail-route: global-route
 
 # Repair on the routed design, on the path to the GDS
 # Threshold voltage swaps only, so that every wire stays as routed (flow/5_3_eco.tcl says why).
+# The extraction has a session of its own (flow/5_3_extract.tcl says why).
 eco: detail-route
-	$(STAGE) 5_3_eco $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_2_detail_route.key flow/5_3_eco.tcl flow/vt_swap.tcl \
+	$(STAGE) 5_3_extract $(FLOW_DIR)/5_3_eco_before.spef $(FLOW_DIR)/5_2_detail_route.key flow/5_3_extract.tcl \
+	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_extract.tcl
+	$(STAGE) 5_3_eco $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_extract.key flow/5_3_eco.tcl flow/vt_swap.tcl \
 	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_eco.tcl
 
 fill: eco

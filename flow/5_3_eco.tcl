@@ -14,11 +14,10 @@ load_stage 5_2_detail_route both 1
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7
 
-# Extract the routed parasitics
-# One extraction with the platform's rules serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_3_eco_before.spef
+# Read the routed parasitics
+# They come from flow/5_3_extract.tcl, a session of its own, since extraction rewrites the wires it reads.
+# The wires are counted here and again before the database is saved.
+set wire_codes [vt_wire_codes]
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/5_3_eco_before.spef
 }
@@ -69,8 +68,9 @@ vt_swap_repair min 8 5000 8.0 2.0 0.25
 vt_swap_repair max 6 2000 0 0 0.25
 vt_swap_repair min 2 5000 8.0 2.0 0.25
 
-# Check that only flavors changed
+# Check that only flavors changed and that every wire is as routed
 set swapped [vt_check_only_flavors $before]
+vt_check_wire_codes $wire_codes
 puts "eco: $swapped cells changed flavor, none added, removed or moved"
 
 puts "eco: after repair"

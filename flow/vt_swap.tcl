@@ -116,6 +116,26 @@ proc vt_check_only_flavors {record} {
   return $swapped
 }
 
+# The number of codes in every net's wire
+# A wire's codes are its segments, vias and patch rectangles, so a rewrite of the wires shows in their sum.
+proc vt_wire_codes {} {
+  set codes 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr codes [$wire count]
+    }
+  }
+  return $codes
+}
+proc vt_check_wire_codes {before} {
+  set now [vt_wire_codes]
+  if {$now != $before} {
+    error "vt_swap: the wires hold $now codes against $before as routed"
+  }
+  puts "vt_swap: the wires hold their $now codes as routed"
+}
+
 # The cells that a swap may touch
 # A standard cell instance whose master has a flavor, that drives no clock net and is not held.
 proc vt_swappable {inst} {
