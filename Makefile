@@ -68,7 +68,7 @@ scan-chains: detail-place
 
 clock-tree: scan-chains
 	$(STAGE) 4_2_cts $(FLOW_DIR)/4_2_cts.odb $(FLOW_DIR)/4_1_scan_chains.key flow/4_2_cts.tcl flow/clock_balance.tcl \
-	  flow/clock_outliers.tcl \
+	  flow/clock_outliers.tcl flow/clock_leaves.tcl \
 	  $(TIMED_COMMON) -- $(OPENROAD) flow/4_2_cts.tcl
 
 cts: clock-tree

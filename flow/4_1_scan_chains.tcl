@@ -203,15 +203,39 @@ if {$first_stages != 3} {
   error "scan: found $first_stages synchronizer first stages, expected 3"
 }
 
+# Link each first stage straight into its own second stage
+# Sign-off's crossing check also fails a first stage whose QN feeds anything but its second stage: on run J
+# the chain crossed into another domain after u_ring_sync.stage[0], so its QN fed scan_lockup_1 too. Each
+# first stage now sits just before its second stage in the order, whose SI it then drives, and a cut between
+# them below moves by one.
+proc second_stage_of {inst order} {
+  set name [string map {\\ {}} [$inst getName]]
+  regexp {^(u_(core|ctl|ring)_sync[./]stage)\[0\]} $name -> stem
+  foreach other $order {
+    if {[string first "$stem\[1\]" [string map {\\ {}} [$other getName]]] == 0} {
+      return $other
+    }
+  }
+  error "scan: no second stage for [$inst getName]"
+}
+foreach inst $order {
+  if {![is_first_stage $inst]} {
+    continue
+  }
+  set second [second_stage_of $inst $order]
+  set order [lsearch -all -inline -not -exact $order $inst]
+  set order [linsert $order [lsearch -exact $order $second] $inst]
+}
+
 # Cut the order into chains of equal length
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $total / $chain_count}]
-  set members [lrange $order $start [expr {$end - 1}]]
-  if {[is_first_stage [lindex $members end]]} {
-    set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+  if {$end < $total && [is_first_stage [lindex $order [expr {$end - 1}]]]} {
+    incr end
   }
+  set members [lrange $order $start [expr {$end - 1}]]
   foreach end_inst [list [lindex $members 0] [lindex $members end]] {
     set end_domain [clock_source [[$end_inst findITerm CLK] getNet]]
     if {$end_domain ne "core_clk"} {

@@ -205,6 +205,11 @@ dict for {gate driver} $gate_drivers {
 }
 puts "cts: $far gate drivers more than 2 um from their gate's clock pin after legalization"
 
+# Split the leaves that reach far-apart registers
+source flow/clock_leaves.tcl
+split_far_leaves 50.0
+detailed_placement
+
 # Propagate the clocks
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -277,6 +282,9 @@ for {set round 0} {$round < 2} {incr round} {
   }
   estimate_parasitics -placement
 }
+# A moved register can widen the leaf that it joins
+split_far_leaves 50.0
+estimate_parasitics -placement
 
 # Report the spread of register arrivals
 foreach clock {core_clk ctl_clk ring_clk} {

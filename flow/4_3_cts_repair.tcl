@@ -15,7 +15,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # Setup is repaired at the slow corner and hold at the fast one, over the 10 ps hold uncertainty. With scan_en
 # free, about 15,000 scan links miss hold at FF, so hold repair can reach its buffer limit (RSZ-0060). The
 # buffers it has placed by then stay, and what is left is reported below.
+hold_clock_cells 1
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 200
+hold_clock_cells 0
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 20} message]} {
   puts "cts: hold repair stopped: $message"
 }

@@ -57,7 +57,9 @@ stop_on_overflow
 # repair on run G's routes took 8 minutes and left -97.9 ps. Hold is repaired after it (802 buffers there), and
 # the moved cells are legalized and their nets routed again, which left -103.6 ps and 1.2 ns of TNS.
 estimate_parasitics -global_routing
+hold_clock_cells 1
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations 500
+hold_clock_cells 0
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement

@@ -106,3 +106,20 @@ proc report_flavors {stage} {
   }
   return [expr {100.0 * $count(SL) / max($cells, 1)}]
 }
+
+# Hold the clock tree's cells during setup repair
+# Setup repair after global routing swapped the whole clock path from the port to one lane gate's driver to
+# SLVT (run J: 15 cells), which clocked that branch about 60 ps early and shortened the gate's own enable
+# check. Every cell that drives a clock net is held (dont_touch) while setup is repaired.
+proc hold_clock_cells {hold} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch $hold
+      }
+    }
+  }
+}
