@@ -179,6 +179,14 @@ checkout): the same 1,705 swaps and the same timing on the flow's extraction (se
 -18.82 ps), the wire check passed, and ``signoff run --only lvs,drc`` on its GDS gave::
 
   PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+
+and ``signoff run --only routing`` on the same database (``build/signoff/jb_routing``)::
+
+  PASS  routing      6 of 6 items passed
+
+These are checks of that one database, not a sign-off of the fixed flow: the full run of the flow after the
+fix has not been made.
 
 Release run
 -----------
@@ -239,9 +247,11 @@ The verdict line::
 
 The run took 10,440 s on 8 jobs, most of it in the routing group, which checked the database in several
 tilings once it found markers. The rows that now pass were taken out of ``signoff/pending``, and the rows that fail carry this run's
-figures. The project's target scripts and the scan shift simulation ran on the same database
-(``/var/cache/hje-release/flowJ/6_final.odb``) with the scripts of 15e8073, beside the sign-off run
-(``scripts/targets/run_all.sh`` with ``TARGET_WORK=build/targets_rel``, ``tests/scan_shift/run.sh``):
+figures. ``make signoff`` then ran the project's target scripts and the scan shift simulation to the end
+(``run_all: 5 of 11 checks failed``, ``scan shift: 16 of 16 chains pass`` in 364 s) and exited with an
+error, as it must while checks fail. The same scripts had also run on the same database beside the sign-off
+run, from the main checkout (``TARGET_WORK=build/targets_rel``), with the same verdicts; the figures below
+are from those logs:
 
 .. list-table::
    :header-rows: 1

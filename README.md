@@ -14,7 +14,7 @@ Still failing: setup -15.8 ps on split gate enables, hold -18.8 ps at FF (159 en
 signal transitions (3,855 pins at SS), clock transitions (218 pins at TT), `core_clk` skew (131.8 ps at SS),
 one synchronizer first stage that also feeds a lockup latch, and the routing, LVS and DRC checks, which the routed repair broke
 by saving its database after an extraction that had dropped the router's patch shapes. That last fault is
-fixed after the release (the extraction has a session of its own), and LVS 7 of 7 and DRC 3 of 3 pass on the
+fixed after the release (the extraction has a session of its own), and routing 6 of 6, LVS 7 of 7 and DRC 3 of 3 pass on the
 repaired database made that way (run Jb). Each failing item is a row in `signoff/pending`; what is open is
 listed at the end. RTL was frozen at 2782c63 and changed three times since (specification, section RTL
 freeze). The outline is 390.96 x 195.48 um (core).
@@ -49,7 +49,7 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Clock trunk below M6 | none | 495 of 2,908 trunk nets with wire below M6, most a single leg of 1.1 to 1.9 um from a pin (release run of run J); 491 (run Hr) | 15e8073, release run of run J, `scripts/targets/clock_trunk.tcl` |
 | Transition | 75 ps signal, 45 ps clock | 3,855 signal pins over at SS, 1,135 at TT, 730 at FF, worst 438.5 ps; clock 120.5 ps at TT on 218 of 14,420 pins (release run of run J) | 15e8073, release run of run J, sign-off `electrical` and `clocks` |
 | Static IR drop per rail | at most 1.0% (block share of 2%) | passes, 2 of 2 (release run of run J, whose output gives no figure); 0.89% on VDD, 0.79% on VSS (run Hr) | 15e8073, release run of run J, sign-off `ir`; 3929c36, run Hr |
-| Routing, DRC, LVS | clean | 0 router violations (run J route); on the release run, sign-off routing 5 of 25 (16,000 corner spacing markers and others), LVS 6 of 7 and DRC 2 of 8, from the patch shapes that the routed repair's extraction dropped; after the fix, LVS 7 of 7 and DRC 3 of 3 on run Jb | 15e8073, release run of run J; run Jb, `signoff run --only lvs,drc` |
+| Routing, DRC, LVS | clean | 0 router violations (run J route); on the release run, sign-off routing 5 of 25 (16,000 corner spacing markers and others), LVS 6 of 7 and DRC 2 of 8, from the patch shapes that the routed repair's extraction dropped; after the fix, routing 6 of 6, LVS 7 of 7 and DRC 3 of 3 on run Jb | 15e8073, release run of run J; run Jb, `signoff run --only routing` and `--only lvs,drc` |
 
 The picture shows run J's final database (`scripts/picture.tcl` on `build/flowJ/6_final.odb`), on the floorplan of every run since run B: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
 
@@ -92,11 +92,12 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 ## Open items
 
-- Sign-off: release 1.0's run (`runs/22_run_j_release.rst`) gave SIGNOFF FAIL, and each failing item is a row in `signoff/pending` with its figure: setup -15.8 ps at SS on 29 split gate enables, hold -18.8 ps at FF (159 endpoints) and -3.1 ps at TT, 3,855 signal pins over the transition limit at SS, clock transitions of up to 120.5 ps at TT on 218 pins, the ring synchronizer's first stage feeding a lockup latch, and routing, LVS and DRC on a database and GDS that had lost the router's patch shapes.
-- LVS and DRC: the routed repair saved its database after an extraction, which dropped the router's patch shapes. The extraction now runs in a session of its own and the repair checks that the wires hold their codes as routed; LVS 7 of 7 and DRC 3 of 3 on the database made that way (run Jb, `signoff run --only lvs,drc`). A full sign-off of the fixed flow has not run.
+- Sign-off: release 1.0 (be7a837, run of 15e8073) is the last full sign-off; main has changed the routed repair's extraction (999ba8d) and the tree, repair and scan chain stages (329ebba) since, at the causes of its routing, LVS, DRC and crossings failures, and no full sign-off of that flow has run.
+- Release 1.0's run (`runs/22_run_j_release.rst`) gave SIGNOFF FAIL, and each failing item is a row in `signoff/pending` with its figure: setup -15.8 ps at SS on 29 split gate enables, hold -18.8 ps at FF (159 endpoints) and -3.1 ps at TT, 3,855 signal pins over the transition limit at SS, clock transitions of up to 120.5 ps at TT on 218 pins, the ring synchronizer's first stage feeding a lockup latch, and routing, LVS and DRC on a database and GDS that had lost the router's patch shapes.
+- LVS and DRC: the routed repair saved its database after an extraction, which dropped the router's patch shapes. The extraction now runs in a session of its own and the repair checks that the wires hold their codes as routed; routing 6 of 6, LVS 7 of 7 and DRC 3 of 3 on the database made that way (run Jb, `signoff run --only routing` and `--only lvs,drc`). A full sign-off of the fixed flow has not run.
 - Setup on the split gate enables: a gate copy's clock pin leads its registers by its subtree, so its enable has less than a cycle; the paths are SLVT throughout, so the flavor-swap repair has nothing left to give. The cause is in the RTL (the enable computed a stage earlier) or the gate's clocking, and not yet changed.
 - Hold and signal transitions after routing: the routed repair swaps flavors only (the changed-nets route did not fit in memory, and a full reroute undid the repair, `runs/21_run_j.rst`), so the hold buffers and slew repair that are still missing must come from the stages before detailed routing.
-- Clock skew and clock transitions: `core_clk` skew 131.8 ps at SS with 13,069 of 13,236 registers within 10 ps of their gate's mean at run K's global route; the spread comes from a few leaves behind long-wire buffers that the tree's own repair adds, and from leaves whose registers lie far apart. Run K (held tree cells in setup repair, far leaves split, synchronizer first stages linked to their second stages) reached global route with setup -30.1 ps against run J's -68.6 ps and `ctl_clk` within 30 ps of `core_clk` (`runs/23_run_k.rst`); it has not been routed.
+- Clock skew and clock transitions: `core_clk` skew 131.8 ps at SS with 13,069 of 13,236 registers within 10 ps of their gate's mean at run K's global route; the spread comes from a few leaves behind long-wire buffers that the tree's own repair adds, and from leaves whose registers lie far apart. Run K (held tree cells in setup repair, far leaves split, synchronizer first stages linked to their second stages) reached global route with setup -30.1 ps against run J's -68.6 ps and `ctl_clk` within 30 ps of `core_clk`, and run K3 with the synchronizer change -26.4 ps (`runs/23_run_k.rst`). That flow is on main since 329ebba; it has not been routed.
 - `ctl_clk` insertion against `core_clk`: -54.2 ps at SS and -56.5 ps at FF on the release database, after the tree's 15 SLVT cells went back to LVT; -3.4 ps at SS at run K's global route.
 - Clock trunk: 495 of 2,908 trunk nets have wire below M6 on the release database, most a single leg of 1.1 to 1.9 um from a pin, outside the script's 1.0 um pin access window. Not passed, so its bad-input run on a routed database is still open.
 - The placed design holds 95,856 cells after the tree against the planned 50,000, of which 47,255 buffers were inserted by the flow (run H, specification section Buffers added by the flow). A strong buffer after weak drivers, which gave 21,069 buffers instead of 46,264 in a trial on run E's placement, is not in the flow.
