@@ -57,14 +57,127 @@ stop_on_overflow
 # repair on run G's routes took 8 minutes and left -97.9 ps. Hold is repaired after it (802 buffers there), and
 # the moved cells are legalized and their nets routed again, which left -103.6 ps and 1.2 ns of TNS.
 estimate_parasitics -global_routing
+# Transitions on global route parasitics
+# On run K3's global routes 1,738 pins broke the 75 ps limit (454 ps worst), and run J's routed database had
+# 3,855 pins over at SS at sign-off. Two causes were read there. The worst, _71972_/B, is on net _36746_, which
+# an INVx1 drives from test_mode over 124 um: test_mode is held at 0 by case analysis, and repair_design skips a
+# constant net, while sign-off still judges its transition. And setup repair removed buffers that slew repair
+# had put on long nets (168 after the tree, 120 here): net72925 lost its BUFx12f and a BUFx24 drove 161 um.
+# Slew is therefore repaired here on global route parasitics with test_mode's case analysis lifted, with margin
+# for the detailed route's detours; setup repair may no longer remove buffers, and slew is repaired once more
+# after both timing repairs.
+# The repair runs on placement parasitics: on global route parasitics every buffer that it inserts routes its
+# nets again, and one call had not finished its first pass after 28 minutes.
+proc repair_slew_all_modes {} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+  estimate_parasitics -global_routing
+}
+# The tree's cells are not held here: repair_design leaves clock nets alone, and a held clock gate stops it
+# when a gate's test enable pin needs a buffer ahead of it (RSZ-3006).
+repair_slew_all_modes
 hold_clock_cells 1
-repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations 500
+repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations 500 -skip_buffer_removal
 hold_clock_cells 0
-repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+# Hold is repaired with 5 ps of margin: run J met hold here (-1.2 ps) and missed it by 19.8 ps at FF on its
+# routed parasitics, most of it ctl_clk to core_clk paths behind a 54 ps insertion gap that the tree now closes,
+# and the routed repair mends hold only by flavor swaps.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_slew_all_modes
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion.rpt
 stop_on_overflow
+
+# Mend slow clock leaves
+# Run K3's global routes left 253 of 14,441 register clock pins over the 45 ps clock limit at SS (78.0 ps worst,
+# on u_build.heap_write_data), which the limit report below does not list, and run J's routed database had 218
+# over at TT at sign-off. The worst leaves have a strong driver (27.9 ps at its output) placed 24 to 49 um from
+# its registers, so the slew is lost in the leaf wire on the lower layers. A driver more than 8 um from the
+# centre of its sinks is moved to that centre, and one already there is swapped to the next larger LVT buffer.
+# A trial of three rounds on run K3's global routes took the pins over 45 ps from 253 to 65.
+proc mend_slow_clock_leaves {limit_ps} {
+  set ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set db [ord::get_db]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit_ps} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set drivers [[$other getInst] getName] [list [$other getInst] [$iterm getNet]]
+      }
+    }
+  }
+  set moved 0
+  set swapped 0
+  set left 0
+  dict for {name entry} $drivers {
+    lassign $entry driver net
+    set step [lsearch -exact $ladder [[$driver getMaster] getName]]
+    if {$step < 0} {
+      incr left
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$driver getLocation] dx dy
+    if {abs($cx - $dx) + abs($cy - $dy) > 8 * $units} {
+      $driver setLocation $cx $cy
+      $driver setPlacementStatus PLACED
+      incr moved
+    } elseif {$step < [llength $ladder] - 1} {
+      $driver swapMaster [$db findMaster [lindex $ladder [expr {$step + 1}]]]
+      incr swapped
+    } else {
+      incr left
+    }
+  }
+  puts "grt: slow clock leaves, $moved drivers moved to their sinks, $swapped stepped up, $left left as they were"
+  return [expr {$moved + $swapped}]
+}
+proc count_slow_clock_pins {} {
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 45.0} {
+      incr count
+    }
+  }
+  puts "grt: $count register clock pins over 45 ps at SS"
+}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -global_routing
+  count_slow_clock_pins
+  global_route -start_incremental
+  set mended [mend_slow_clock_leaves 40.0]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion.rpt
+  stop_on_overflow
+  if {$mended == 0} {
+    break
+  }
+}
+estimate_parasitics -global_routing
+count_slow_clock_pins
 
 # Check antennas
 # The ASAP7 technology LEF has no antenna rules and the platform no diode cell, so there is nothing to repair.
