@@ -5,6 +5,23 @@ load_stage 4_3_cts_repair both 1
 set_routing_layers -signal M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Repair transitions
+# On run K3's global routes 1,738 pins broke the 75 ps limit (454 ps worst), and run J's routed database had
+# 3,855 pins over at SS at sign-off. Two causes were read there. The worst, _71972_/B, is on net _36746_, which
+# an INVx1 drives from test_mode over 124 um: test_mode is held at 0 by case analysis, and repair_design skips a
+# constant net, while sign-off still judges its transition. And setup repair removed buffers that slew repair
+# had put on long nets (168 after the tree, 120 here): net72925 lost its BUFx12f and a BUFx24 drove 161 um.
+# Slew is therefore repaired with test_mode's case analysis lifted, with margin for the routes' detours, and
+# setup repair below may no longer remove buffers. The repair runs on placement parasitics before the global
+# route: on global route parasitics every buffer that it inserts routes its nets again (one call had not ended
+# its first pass after 28 minutes), and after a repair on placement parasitics with the routes in place, the
+# setup repair crashed in the router's update of its changed nets (signal 11 in addDirtyNet).
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+
 # Route
 # The stock adjustment of 0.25 leaves room for the detailed router. On the horizontal layers M2 and M4 it is 0.12,
 # because with 0.25 the staging read data overflowed them where it leaves the staging channels (883 in the
@@ -57,27 +74,6 @@ stop_on_overflow
 # repair on run G's routes took 8 minutes and left -97.9 ps. Hold is repaired after it (802 buffers there), and
 # the moved cells are legalized and their nets routed again, which left -103.6 ps and 1.2 ns of TNS.
 estimate_parasitics -global_routing
-# Transitions on global route parasitics
-# On run K3's global routes 1,738 pins broke the 75 ps limit (454 ps worst), and run J's routed database had
-# 3,855 pins over at SS at sign-off. Two causes were read there. The worst, _71972_/B, is on net _36746_, which
-# an INVx1 drives from test_mode over 124 um: test_mode is held at 0 by case analysis, and repair_design skips a
-# constant net, while sign-off still judges its transition. And setup repair removed buffers that slew repair
-# had put on long nets (168 after the tree, 120 here): net72925 lost its BUFx12f and a BUFx24 drove 161 um.
-# Slew is therefore repaired here on global route parasitics with test_mode's case analysis lifted, with margin
-# for the detailed route's detours; setup repair may no longer remove buffers, and slew is repaired once more
-# after both timing repairs.
-# The repair runs on placement parasitics: on global route parasitics every buffer that it inserts routes its
-# nets again, and one call had not finished its first pass after 28 minutes.
-proc repair_slew_all_modes {} {
-  estimate_parasitics -placement
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 20 -cap_margin 20
-  set_case_analysis 0 [get_ports test_mode]
-  estimate_parasitics -global_routing
-}
-# The tree's cells are not held here: repair_design leaves clock nets alone, and a held clock gate stops it
-# when a gate's test enable pin needs a buffer ahead of it (RSZ-3006).
-repair_slew_all_modes
 hold_clock_cells 1
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations 500 -skip_buffer_removal
 hold_clock_cells 0
@@ -85,7 +81,6 @@ hold_clock_cells 0
 # routed parasitics, most of it ctl_clk to core_clk paths behind a 54 ps insertion gap that the tree now closes,
 # and the routed repair mends hold only by flavor swaps.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-repair_slew_all_modes
 
 global_route -start_incremental
 detailed_placement
