@@ -993,6 +993,58 @@ def case_backpressure():
     case.sync()
     case.tready(0)
     case.check()
+
+    # Two results held in a lane
+    # A lane's result queue must keep both of its results while the lane compares a segment that is
+    # not the last of its record. The queue fills only when the lane fetches two one-segment records
+    # with nothing queued, and the other lanes then hold the write port of the reorder buffer for two
+    # cycles. Each chain of twelve probes, dispatched in strict lane rotation, gives its first lane a
+    # key stored twice, a second such key and a key of two segments. The next three lanes get twins
+    # that match nothing, so that the first lane's opening matches leave at once, and then keys
+    # stored twice, whose matches reach the write port just ahead of the first lane's.
+    case.note("two results held")
+    case.phase(0, clear=True)
+    buckets = set()
+
+    def fresh(low, high):
+        while True:
+            key = case.random_key(rng.randint(low, high))
+            if case.bucket_of(key) not in buckets:
+                buckets.add(case.bucket_of(key))
+                return key
+
+    # Store each chain's records in lane order from a multiple of 8 segments, so that every lane
+    # reads a pair of heap banks of its own and no bank conflict moves the timing
+    chains = []
+    for _ in range(4):
+        doubled = [fresh(8, 28) for _ in range(8)]
+        two_segments = [fresh(29, 32) for _ in range(4)]
+        for key in doubled:
+            assert case.build(key)[1] and case.build(key)[1]
+        for key in two_segments:
+            assert case.build(key)[1]
+        quiet = [hash_twin(case, key, 0) for key in doubled[1:4]]
+        chains.append([doubled[0]] + quiet + doubled[4:] + two_segments)
+    fillers = [fresh(1, 28) for _ in range(5)]
+    for key in fillers:
+        assert case.build(key)[1]
+    case.check()
+    case.phase(1)
+
+    # Fill the output stage, so that every match of a chain goes through the write port, and let the
+    # engine idle before the chain. With five fillers and twelve probes, each chain starts one lane on
+    # from the one before.
+    for chain in chains:
+        case.tready(1)
+        for key in fillers:
+            case.probe(key)
+        for index, key in enumerate(chain):
+            found = case.probe(key, gap=20 if index == 0 else 0)
+            assert len(found) == (0 if 1 <= index <= 3 else 1 if index >= 8 else 2)
+        case.wait(60)
+        case.tready(0)
+        case.op(MATCHES, a=len(case.matches))
+    case.check()
     case.end()
     return case
 
