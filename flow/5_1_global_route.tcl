@@ -82,14 +82,6 @@ hold_clock_cells 0
 # and the routed repair mends hold only by flavor swaps.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
-# Repair the transitions left on global route parasitics
-# After the repair on placement parasitics and both timing repairs, run K4's global routes still had 888 pins
-# over 75 ps, most on nets of placement's buffers that the router took further than the estimate. A second
-# repair runs on global route parasitics, where it routes each net that it buffers again.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
-
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion.rpt
