@@ -208,6 +208,7 @@ puts "cts: $far gate drivers more than 2 um from their gate's clock pin after le
 # Split the leaves that reach far-apart registers
 source flow/clock_leaves.tcl
 split_far_leaves 50.0
+centre_leaf_drivers 15.0
 detailed_placement
 
 # Propagate the clocks

@@ -166,3 +166,60 @@ proc split_far_leaves {span_um} {
   puts "cts: $split leaf nets split at a register spread over $span_um um"
   return $split
 }
+
+# Move leaf drivers to their registers
+# The tree builder puts a subtree's buffers at the branch points of its H-tree, and for a gate whose registers
+# lie in two far groups those points can sit far from either group: after the tree, run K4's leaf drivers of
+# the heap bank command gates were 45 to 63 um from their registers, which saw up to 78 ps of transition at SS
+# on global routes. A buffer that drives only registers and lies further than the limit from their centre is
+# moved to that centre, ahead of the balance step, which then takes up the change of arrival. One whose input
+# net is driven by a clock gate stays, because a gate's own output is too weak for the longer input wire.
+proc centre_leaf_drivers {limit_um} {
+  global block
+  set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf [leaf_sinks $net]
+    if {$leaf eq ""} {
+      continue
+    }
+    lassign $leaf driver sinks
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set gate_fed 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate_fed 1
+      }
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$driver getAvgXY] found dx dy
+    if {abs($cx - $dx) + abs($cy - $dy) <= $limit} {
+      continue
+    }
+    if {$gate_fed} {
+      incr kept
+      continue
+    }
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "cts: $moved leaf drivers moved to the centre of their registers, $kept fed by a clock gate left in place"
+  return $moved
+}
