@@ -92,12 +92,12 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 ## Open items
 
-- Sign-off: release 1.0 (be7a837, run of 15e8073) is the last full sign-off; main has changed the routed repair's extraction (999ba8d) and the tree, repair and scan chain stages (329ebba) since, at the causes of its routing, LVS, DRC and crossings failures, and no full sign-off of that flow has run.
+- Sign-off: release 1.0 (be7a837, run of 15e8073) is the last full sign-off. Main has changed the routed repair's extraction (999ba8d), the tree, repair and scan chain stages (329ebba, and the leaf driver moves of run K6) and the global route stage (run K4) since, and no full sign-off of that flow has run. Run K6, the flow of main, has reached global route (`runs/24_run_k4.rst`); its detailed route, which needs the machine alone for three hours, is the next run.
 - Release 1.0's run (`runs/22_run_j_release.rst`) gave SIGNOFF FAIL, and each failing item is a row in `signoff/pending` with its figure: setup -15.8 ps at SS on 29 split gate enables, hold -18.8 ps at FF (159 endpoints) and -3.1 ps at TT, 3,855 signal pins over the transition limit at SS, clock transitions of up to 120.5 ps at TT on 218 pins, the ring synchronizer's first stage feeding a lockup latch, and routing, LVS and DRC on a database and GDS that had lost the router's patch shapes.
 - LVS and DRC: the routed repair saved its database after an extraction, which dropped the router's patch shapes. The extraction now runs in a session of its own and the repair checks that the wires hold their codes as routed; routing 6 of 6, LVS 7 of 7 and DRC 3 of 3 on the database made that way (run Jb, `signoff run --only routing` and `--only lvs,drc`). A full sign-off of the fixed flow has not run.
-- Setup on the split gate enables: a gate copy's clock pin leads its registers by its subtree, so its enable has less than a cycle; the paths are SLVT throughout, so the flavor-swap repair has nothing left to give. The cause is in the RTL (the enable computed a stage earlier) or the gate's clocking, and not yet changed.
-- Hold and signal transitions after routing: the routed repair swaps flavors only (the changed-nets route did not fit in memory, and a full reroute undid the repair, `runs/21_run_j.rst`), so the hold buffers and slew repair that are still missing must come from the stages before detailed routing.
-- Clock skew and clock transitions: `core_clk` skew 131.8 ps at SS with 13,069 of 13,236 registers within 10 ps of their gate's mean at run K's global route; the spread comes from a few leaves behind long-wire buffers that the tree's own repair adds, and from leaves whose registers lie far apart. Run K (held tree cells in setup repair, far leaves split, synchronizer first stages linked to their second stages) reached global route with setup -30.1 ps against run J's -68.6 ps and `ctl_clk` within 30 ps of `core_clk`, and run K3 with the synchronizer change -26.4 ps (`runs/23_run_k.rst`). That flow is on main since 329ebba; it has not been routed.
+- Setup on the split gate enables: a gate copy's clock pin leads its registers by its subtree, so its enable has less than a cycle; the paths are SLVT throughout, so the flavor-swap repair has nothing left to give. Branch k5 changes the RTL so that the lane's pipe gate takes its enable from registers only (run K5); at its global route a different path, the hasher's key gate enable from the bucket stage's ready, missed by 142.1 ps, so the change is not on main.
+- Hold and signal transitions after routing: the routed repair swaps flavors only (the changed-nets route did not fit in memory, and a full reroute undid the repair, `runs/21_run_j.rst`), so hold buffers and slew repair must come before detailed routing. The global route stage now repairs slew with `test_mode`'s case analysis lifted (the worst pin of run J, 438.5 ps, is on a net that the constant kept out of repair) and keeps the slew buffers through setup repair, and repairs hold with 5 ps of margin: at run K4's global route 888 pins are over 75 ps against run K3's 1,738, and hold is met. A repair on global route parasitics does not end in useful time, so about a thousand pins remain at global route.
+- Clock skew and clock transitions: `core_clk` skew 131.8 ps at SS on the release database and 120.0 to 124.6 ps at the global route of runs K4 and K6, set by a few leaves behind long-wire buffers and the leaf split's far buffers, whose inputs hang on their driver's input net (over 200 ps of transition there). Run K5's placement gave 46.0 ps, for a reason not isolated. Run K6 moves leaf drivers that the tree builder left far from their registers to their centre, which took the register clock pins over 45 ps at SS on global routes from 232 to 34; moving them after timing repair instead broke setup and hold (run K4m).
 - `ctl_clk` insertion against `core_clk`: -54.2 ps at SS and -56.5 ps at FF on the release database, after the tree's 15 SLVT cells went back to LVT; -3.4 ps at SS at run K's global route.
 - Clock trunk: 495 of 2,908 trunk nets have wire below M6 on the release database, most a single leg of 1.1 to 1.9 um from a pin, outside the script's 1.0 um pin access window. Not passed, so its bad-input run on a routed database is still open.
 - The placed design holds 95,856 cells after the tree against the planned 50,000, of which 47,255 buffers were inserted by the flow (run H, specification section Buffers added by the flow). A strong buffer after weak drivers, which gave 21,069 buffers instead of 46,264 in a trial on run E's placement, is not in the flow.

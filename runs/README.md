@@ -32,6 +32,11 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | grt-K | 7f15f98 (branch k) | global route; not routed in detail | -30.09 (global route) | -0.21 | -0.92 | none | | 43,149 design area, 56% | [run K](23_run_k.rst) |
 | grt-K2 | 49c1b4a (branch k) | global route; tree built with R and SL held back, taken back | -34.85 (global route) | -0.17 | -0.56 | none | | | [run K](23_run_k.rst) |
 | grt-K3 | 776c4e6 (branch k, merged after release 1.0) | global route; synchronizer first stages linked to their second stages | -26.42 (global route) | -0.06 | -0.40 | none | | | [run K](23_run_k.rst) |
+| grt-K4m | c10d138 (run K3's stages to the tree's repair) | global route with slew repair before it (`test_mode` lifted), setup repair without buffer removal, hold margin 5 ps, and slow clock leaves mended after timing repair; not routed | -114.87 (global route) | -3.48 | -91.00 | none | | 43,537 design area, 57% | [runs K4 to K6](24_run_k4.rst) |
+| grt-K4 | 01e3425 (run K3's stages to the tree's repair) | as grt-K4m without the clock leaf step; not routed | -29.88 (global route) | -0.42 | +3.29 | none | | 43,535 design area, 57% | [runs K4 to K6](24_run_k4.rst) |
+| grt-K5 | 6355493 (branch k5) | pipe gate enable from registers (RTL), last outlier round in the tree stage, global route as grt-K4; not routed | -142.12 (global route, hasher key gate enable) | -1.64 | -5.77 | none | | 43,410 design area, 57% | [runs K4 to K6](24_run_k4.rst) |
+| grt-K6 | 544c2dd (tree stage of branch k6 at 3f982be, global route stage of 01e3425) | leaf drivers moved to their registers in the tree stage, global route as grt-K4; the database for the next detailed route | -32.64 (global route) | -0.42 | +2.75 | none | | 43,471 design area, 57% | [runs K4 to K6](24_run_k4.rst) |
+| grt-K7 | 0db38f4 (run K3's stages to the tree's repair) | grt-K4 with a second slew repair on global route parasitics; stopped after 20 minutes in that repair | | | | | | | [runs K4 to K6](24_run_k4.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
