@@ -60,7 +60,7 @@ whose far buffers hang on the driver's input net. The 193 ps at heap macro clock
 tree stage instead, ahead of the balance step (``centre_leaf_drivers`` in ``flow/clock_leaves.tcl``, branch
 k6 at 3f982be, on run K4's placement): 115 leaf drivers more than 15 um from their registers' centre were
 moved, none of them fed straight from a clock gate. At global route 34 register clock pins were over 45 ps at
-SS against 232 in run K4, for 2.8 ps of setup and 4.6 ps more ``core_clk`` skew, but 159 more pins over 75 ps
+SS against 232 in run K4 (the worst now the bucket and heap macro clock pins, 66.7 ps), for 2.8 ps of setup and 4.6 ps more ``core_clk`` skew, but 159 more pins over 75 ps
 in the limit report, the worst of them at clock buffer inputs (188.1 ps at
 ``clkbuf_3_0_0_g_lane[3].u_lane.g_beat[1].u_beat_gate.u_icg_split_4_gclk/A``, 224.6 ps at a leaf split buffer).
 
@@ -82,8 +82,8 @@ Figures at global route
 
 Setup and hold are the global route stage's own report (global route parasitics, SS for setup, FF for
 hold). Pins over 75 ps are the lines of its limit report, which includes the clock buffers' inputs. The
-register clock pins over 45 ps at SS were counted on each database with ``build/an_L/clkslew.tcl`` (an
-analysis script, not part of the flow) on global route parasitics, and skew is ``scripts/targets/clock_skew.tcl``
+register clock pins over 45 ps at SS (macro clock pins included) were counted on each database with
+``scripts/clock_pin_slew.tcl`` on global route parasitics, and skew is ``scripts/targets/clock_skew.tcl``
 at SS, which estimates parasitics from placement on a database without detailed routes.
 
 .. list-table::
