@@ -9,6 +9,9 @@ set rows {}
 foreach pin [all_registers -clock_pins] {
   lappend rows [list [get_property $pin slew_max] [get_full_name $pin]]
 }
+if {[llength $rows] == 0} {
+  error "no register clock pins found"
+}
 set rows [lsort -real -decreasing -index 0 $rows]
 foreach row [lrange $rows 0 15] {
   puts [format "clock pin %s %.1f ps" [lindex $row 1] [lindex $row 0]]
