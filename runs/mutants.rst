@@ -218,3 +218,57 @@ The gate-level runs and the coverage group were not repeated with the longer ``l
 
 The gate-level runs were not repeated. The ``ring`` run now drives ``test_mode`` high, and that
 section has run only on the RTL.
+
+
+Result queue gates (second draw, 0)
+-----------------------------------
+
+The second draw, run again at 01e3425 (``signoff run --only mutants --seed 2``), gave 26 of 30 with 20 of 20
+in control logic, and survivors 0, 2, 10 and 14, where the table above has 28 of 30 with 2 and 14 for the
+same seed on an earlier RTL.
+
+.. code-block:: text
+
+   survivor 0 (all): rtl/hje_lane.sv:503: g_lane[0].u_lane.compare_last stuck at 1 in
+   'compare_valid & compare_last', in the logic of g_lane[0].u_lane.compare_done
+
+With ``compare_last`` stuck at 1 the queue and waiting gates of lane 0 open on every compare. A compare of a
+segment that is not the last of its record then clears the waiting place while the result place is still
+held, so the lane loses its second result and the probe never completes. A lane fills both places only when
+it fetches two one-segment records with nothing queued, and its first result must then lose the write port
+of the reorder buffer for two cycles. No run did so.
+
+``backpressure`` now ends with four chains of twelve probes, sent with the output stage full so that every
+match goes through the write port. A chain gives its first lane a key stored twice, a second such key and a
+key of two segments. The next three lanes get twins that match nothing, which leave the write port free for
+the first lane's opening matches, and then keys stored twice, whose matches take the port for three cycles
+as the first lane's queue fills. Each chain's records are stored in lane order from a multiple of 8
+segments, so that every lane reads a pair of heap banks of its own, and each chain starts one lane on from
+the one before. On the lane RTL of branch k5, whose pipeline timing is the same, an instrumented copy
+(outside the repository) saw the case once in each lane, with both places full for three cycles, and copies
+with the mutant made by hand in lane 0, 1, 2 or 3 each hung in ``backpressure`` in the chain of that lane.
+``backpressure`` grows from 6,881 to 7,771 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run at d098dd9
+     - All drawn
+     - Control
+     - Survivors
+   * - Seed 1
+     - 29 of 30
+     - 20 of 20
+     - 16
+   * - Seed 2
+     - 27 of 30
+     - 20 of 20
+     - 2, 10, 14
+
+Coverage with the chains is 741 of 741 lines and 258 of 258 branches. Mutant 10 of the second draw inverts
+bit 0 of the priority mask of heap bank 1, which is always 0, so lane 0 wins that bank whenever it asks
+instead of taking its turn. A lane that wins moves on to its next bank, so only the cycle in which a lane
+gets bank 1 changes. Match words keep probe order, and the interface leaves the cycles of ``s_key_tready``
+and ``m_match_tvalid`` free beyond the latency limit, which assumes no contention, so no port shows it. The
+gate-level runs were not repeated with the chains.
+
