@@ -29,9 +29,9 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 |---|---|---|---|
 | Probe throughput, keys up to 32 bytes | at least min(1.0, 0.225 x LANES) = 0.9 probes per cycle | 1.0 probes per cycle | fb19d95, `signoff --only bench`, run `workload` |
 | Probe-to-match latency, no contention | at most 20 core cycles | 19 cycles (8-beat probe) | fb19d95, same run |
-| Bench runs | 12 of 12 pass | 12 of 12 (17 of 17 bench items) | 15e8073, release run of run J, sign-off `bench`; 448341f (longer `long_keys`), `tests/run_bench.sh` |
-| Coverage | 90% of lines and branches | 739 of 739 lines, 258 of 258 branches | fb19d95, `signoff --only coverage` (not repeated with the longer `long_keys`) |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (survivor 16 as before, see `runs/mutants.rst`) | 448341f, `signoff --only mutants` |
+| Bench runs | 12 of 12 pass | 12 of 12 (17 of 17 bench items) | 15e8073, release run of run J, sign-off `bench`; d098dd9 (backpressure chains), `signoff --only design,bench,coverage,mutants` and `tests/run_bench.sh` |
+| Coverage | 90% of lines and branches | 741 of 741 lines, 258 of 258 branches | d098dd9, `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 on the first draw (survivor 16); 27 of 30, 20 of 20 on the second (survivors 2, 10, 14; see `runs/mutants.rst`) | d098dd9, `signoff --only mutants` and `--seed 2` |
 | Placed instances | about 50,000 | 52,000 cells after synthesis, 95,856 after the tree and its repair (run H, taps and end caps not counted); 101,723 placed in run B's final layout, fillers not counted | 2a937b7 and 58be8c0, run H; efd3e4a, run B |
 | Setup at SS, `func`, derated, placed | within about 5% of the period | -14.49 ps with ideal clocks after placement (run H, 1.4%); -2.86 ps (run G) | 58be8c0, run H; aa85b44, run G |
 | Setup at SS, `func`, derated | slack not negative | -15.8 ps routed, 29 of 17,910 endpoints, split gate enables (release run of run J, routed repair by flavor swaps); -753 ps (run Hr, no routed repair) | 15e8073, release run of run J, sign-off `slack`; 3929c36, run Hr |
