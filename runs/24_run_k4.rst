@@ -168,5 +168,25 @@ Still open at global route, with their causes as read here:
   route parasitics does not end in useful time.
 - Run K5's RTL change moves the setup miss of the split pipe gates away, but its placement gave a new one on
   the hasher's key gate, whose enable takes the bucket stage's ready.
-- Run K6's global route log was overwritten when run K8 started in its folder. The figures above were read
-  from it before that; it is being rerun on the same inputs to restore the log (``build/flowK6_again``).
+
+Run K6's global route log was overwritten when run K8 started in its folder. The stage was run again on the
+same inputs: its key, its report (setup -32.64 ps, TNS -423.9 ps, hold +2.75 ps, 43,471 um2, 1,047 lines in
+the limit report) and the clock pin count (34) came out the same, though the database file is not byte for
+byte the same. That database and its log are the ones in ``build/flowK``.
+
+Lines of that log (``build/flowK/logs/5_1_global_route.log``):
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1585 slew violations.
+   [INFO RSZ-0038] Inserted 2875 buffers in 1522 nets.
+   [INFO RSZ-0032] Inserted 1498 hold buffers.
+       final |     +0.6% |     122 |    2875 |          1522 |         0
+       final |       0 |    1675 |       77 |      4 |    32 |    +0.0% |  -32.645 |   -42855.1 |     -241.9 |   
+   Design area 43471 um^2 57% utilization.
+   tns max -423.91
+   wns max -32.64
+   worst slack min 2.75
+   clock_leaf_split_33/A                  75.00  224.59 -149.59 (VIOLATED)
+   clock_leaf_split_30/A                  75.00  213.68 -138.68 (VIOLATED)
+   clock_leaf_split_14/A                  75.00  211.98 -136.98 (VIOLATED)
