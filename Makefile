@@ -116,12 +116,17 @@ chip-grade: views
 # The views are built first, since sign-off compares the committed abstract, timing models and pin map with
 # them. The views, the command, the project's own target scripts and the scan shift simulation all run, and
 # the target fails at the end if any of them failed. SIGNOFF_ARGS adds options to the command, such as --record.
+# The target scripts and the scan shift simulation read only the database and its netlist, so they run beside
+# the command; their logs are printed when it ends.
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
+	mkdir -p build/signoff; \
+	bash scripts/targets/run_all.sh $(FLOW_DIR)/6_final.odb > build/signoff/run_all.log 2>&1 & targets=$$!; \
+	bash tests/scan_shift/run.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/scan_chains.txt > build/signoff/scan_shift.log 2>&1 & shift=$$!; \
 	signoff run signoff/hje.toml -D flow=$(FLOW_DIR) -j 8 --out build/signoff/hje $(SIGNOFF_ARGS) || status=1; \
-	bash scripts/targets/run_all.sh $(FLOW_DIR)/6_final.odb || status=1; \
-	bash tests/scan_shift/run.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/scan_chains.txt || status=1; \
+	wait $$targets || status=1; cat build/signoff/run_all.log; \
+	wait $$shift || status=1; cat build/signoff/scan_shift.log; \
 	exit $$status
 
 # Checks of the placed design

@@ -16,6 +16,28 @@ openroad_run() {
   fi
   grep '^views:' "$view_dir/logs/$log.log" || true
 }
+# Sessions that share nothing run side by side, VIEW_JOBS at a time (default 4, about 5 GB each); each
+# corner still has a session of its own. wait_all fails if any of them failed.
+view_jobs=${VIEW_JOBS:-4}
+pids=()
+start() {
+  while (( $(jobs -rp | wc -l) >= view_jobs )); do
+    sleep 2
+  done
+  "$@" &
+  pids+=($!)
+}
+wait_all() {
+  local failed=0 pid
+  for pid in "${pids[@]}"; do
+    wait "$pid" || failed=1
+  done
+  pids=()
+  if (( failed )); then
+    echo "views: FAIL a session above failed"
+    exit 1
+  fi
+}
 
 # Check the routed database
 # The GDS and the netlist must have been written from the final database, not left from an earlier run.
@@ -51,7 +73,8 @@ lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 derate() {
   "$python" scripts/views/derate.py "$@" > /dev/null
 }
-for corner in SS TT FF; do
+derate_corner() {
+  local corner=$1 factors side group flavor source_lib target_lib macro
   factors=$(SIGNOFF_CORNER=$corner tclsh flow/views_grade.tcl constraints/hje_grade.tcl | tail -1)
   echo "views: $corner grade $factors"
   declare -A factor="($(echo "$factors" | sed -E 's/(\S+) (\S+)/[\1]=\2/g'))"
@@ -68,34 +91,52 @@ for corner in SS TT FF; do
       derate liberty "${factor[macro_$side]}" "$lib_dir/$macro.lib" "$view_dir/derated/$corner/$side/$macro.lib" --suffix "_$side"
     done
   done
+  # One extraction serves every corner, and the grade gives the wires the same derates at each corner, so the
+  # parasitics are derated once, with the FF corner's factors.
+  if [[ $corner == FF ]]; then
+    for side in early late; do
+      derate spef "${factor[net_$side]}" "$view_dir/hje_ss.spef" "$view_dir/derated/hje_$side.spef"
+    done
+  fi
+}
+for corner in SS TT FF; do
+  start derate_corner "$corner"
 done
-for side in early late; do
-  derate spef "${factor[net_$side]}" "$view_dir/hje_ss.spef" "$view_dir/derated/hje_$side.spef"
-done
+wait_all
 
 # Write one timing model per corner, each in a session of its own
 # The FF model is the hold view. Its output arcs come from a second model timed on the early views alone, so
 # that they give the earliest clock-to-output.
 for corner in SS TT FF; do
-  name=hje_${corner,,}
   echo "views: $corner model"
-  VIEW_CORNER=$corner VIEW_MODEL=$view_dir/$name.lib openroad_run "model_$corner" flow/views.tcl
-  if [[ $corner == FF ]]; then
-    VIEW_CORNER=$corner VIEW_LATE=early VIEW_MODEL=$view_dir/derated/${name}_hold.lib \
-      openroad_run model_FF_hold flow/views.tcl
-    "$python" scripts/views/hold_outputs.py "$view_dir/$name.lib" "$view_dir/derated/${name}_hold.lib" \
-      "$view_dir/derated/$name.lib"
-    mv "$view_dir/derated/$name.lib" "$view_dir/$name.lib"
-  fi
+  VIEW_CORNER=$corner VIEW_MODEL=$view_dir/hje_${corner,,}.lib start openroad_run "model_$corner" flow/views.tcl
 done
+VIEW_CORNER=FF VIEW_LATE=early VIEW_MODEL=$view_dir/derated/hje_ff_hold.lib \
+  start openroad_run model_FF_hold flow/views.tcl
+wait_all
+"$python" scripts/views/hold_outputs.py "$view_dir/hje_ff.lib" "$view_dir/derated/hje_ff_hold.lib" \
+  "$view_dir/derated/hje_ff.lib"
+mv "$view_dir/derated/hje_ff.lib" "$view_dir/hje_ff.lib"
 
 # Compare each model with the block's own timing
 # The reset ports are bounded by set_max_delay -ignore_clock_latency, which a model arc cannot carry.
 status=0
 for corner in SS TT FF; do
-  name=hje_${corner,,}
   echo "views: $corner port timing"
-  VIEW_CORNER=$corner VIEW_PORTS=$view_dir/ports_${corner,,}.tsv openroad_run "ports_$corner" flow/views_ports.tcl
+  VIEW_CORNER=$corner VIEW_PORTS=$view_dir/ports_${corner,,}.tsv start openroad_run "ports_$corner" flow/views_ports.tcl
+done
+# The abstract, the constraint files and the pin map read the database alone, beside the port timing.
+echo "views: abstract"
+start openroad_run lef flow/views_lef.tcl
+for mode in func shift; do
+  echo "views: $mode constraints"
+  VIEW_MODE=$mode start openroad_run "sdc_$mode" flow/views_sdc.tcl
+done
+echo "views: pin map"
+VIEWS_ODB=$flow_dir/6_final.odb VIEWS_PIN_MAP=$view_dir/pin_map.rst start openroad_run pins flow/views_pins.tcl
+wait_all
+for corner in SS TT FF; do
+  name=hje_${corner,,}
   hold=()
   if [[ $corner == FF ]]; then
     hold=(--hold-model --inform 'input setup=the FF model carries the late clock derate (1.1235) on data too')
@@ -105,20 +146,6 @@ for corner in SS TT FF; do
     --exempt '*_rst_n=the constraints bound the reset ports by set_max_delay -ignore_clock_latency' \
     | tee "$view_dir/compare_${corner,,}.txt" || status=1
 done
-
-# Write the abstract
-echo "views: abstract"
-openroad_run lef flow/views_lef.tcl
-
-# Write one constraint file per mode
-for mode in func shift; do
-  echo "views: $mode constraints"
-  VIEW_MODE=$mode openroad_run "sdc_$mode" flow/views_sdc.tcl
-done
-
-# Write the pin map
-echo "views: pin map"
-VIEWS_ODB=$flow_dir/6_final.odb VIEWS_PIN_MAP=$view_dir/pin_map.rst openroad_run pins flow/views_pins.tcl
 
 # Mark the timing models as generated
 for corner in SS TT FF; do
