@@ -283,6 +283,19 @@ for {set round 0} {$round < 2} {incr round} {
   }
   estimate_parasitics -placement
 }
+# Outliers with no good leaf within 80 um
+# Run K3 kept 6 core_clk registers out after both rounds, and they set its skew: two beat registers 74.4 ps
+# after their gate's mean behind two wire buffers (wire96191, wire96190) that carry the clock about 95 um from
+# their gate copy's subtree, and an ungated register 47.0 ps late behind a delay chain. A last round reaches
+# across the die; the leaf split below then gives a far register a buffer of its own beside it, fed from the
+# leaf driver's input. The clock buffers that drive nothing afterwards are removed: in run K6 the rounds had
+# emptied three of the first split's far buffers (clock_leaf_split_14, 30 and 33), which still hung 162 to
+# 164 um from their source on its net, and 224.6 ps of transition at global route was at one of their inputs.
+foreach clock {core_clk ctl_clk ring_clk} {
+  rehang_outliers $clock 25.0 8.0 250.0
+}
+remove_idle_clock_buffers
+estimate_parasitics -placement
 # A moved register can widen the leaf that it joins
 split_far_leaves 50.0
 estimate_parasitics -placement

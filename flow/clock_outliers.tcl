@@ -27,6 +27,11 @@ proc rehang_outliers {clock limit_ps good_ps reach_um} {
     if {$iterm eq "NULL"} {
       continue
     }
+    # Lockup latches are timed on their falling edge, about 50 ps after the rising one at SS (run K3), and
+    # are no sinks that skew is measured on: they neither move nor count in a gate's mean.
+    if {[string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
     set net [$iterm getNet]
     set gate [gate_of $net]
     set group [expr {$gate eq "" ? "ungated" : [$gate getName]}]
@@ -94,4 +99,50 @@ proc rehang_outliers {clock limit_ps good_ps reach_um} {
   puts [format "cts: %s, %d registers more than %.0f ps from their gate's mean moved to a nearer leaf, %d left" \
     $clock $moved $limit_ps $kept]
   return $moved
+}
+
+# Remove the clock buffers that drive nothing
+# Moving an outlier off a leaf behind wire buffers leaves those buffers with no load, and each still loads the
+# tree above it. A buffer or inverter on a clock net whose output net has no load is removed with that net,
+# and the buffer ahead of it in turn if it then drives nothing. Dummy loads, whose outputs the tree builder
+# leaves unconnected, are kept: they balance their leaf's load.
+proc remove_idle_clock_buffers {} {
+  global block
+  set removed 0
+  while 1 {
+    set idle {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$driver eq "" || $loads > 0} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(BUF|INV)} $master]} {
+        continue
+      }
+      lappend idle [list $driver $net]
+    }
+    if {[llength $idle] == 0} {
+      break
+    }
+    foreach entry $idle {
+      lassign $entry inst net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "cts: removed $removed clock buffers that drove nothing"
+  return $removed
 }
