@@ -219,14 +219,16 @@ estimate_parasitics -placement
 # Balance the gated branches
 # The tree builder balances the branches behind the clock gates only coarsely, and left about 240 ps between
 # the registers' mean arrivals under different gates. Delay buffers ahead of each early gate, and ahead of
-# each ungated register, bring every gate's registers to the latest gate's mean. Each macro is set 50 ps
-# ahead of that at SS (about 30 ps at FF). The control tree is brought to the core mean, since paths
+# each ungated register, bring every gate's registers to the latest gate's mean. Each macro is set 20 ps
+# ahead of that at SS (about 12 ps at FF), and hold repair takes up the rest of the macros' input hold: skew
+# counts the macro clock pins, and with the 50 ps of run K9 they sat 48.5 to 68.0 ps ahead of the register mean
+# at global route, which alone took 122.1 ps of skew against 76.3 ps at the registers. The control tree is brought to the core mean, since paths
 # between the two clocks are timed. The ring tree keeps its own insertion. Delayed to the core mean (run F,
 # 614 ps at SS), its derated part called for six hold buffers on each ring input, and in shift the lockup
 # latches between the domains take the difference. Three passes take up the rounding of the first.
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set delay_step 18.0
-set macro_lead 50.0
+set macro_lead 20.0
 set delay_count 0
 set ctl_net [[$block findBTerm ctl_clk] getNet]
 for {set pass 0} {$pass < 3} {incr pass} {
