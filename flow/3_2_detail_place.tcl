@@ -11,13 +11,20 @@ set block [ord::get_db_block]
 # its registers' arrivals by up to 154 ps (run 07). Every gate with more than 80 registers is cut into copies
 # of at most 64 registers each, at the centre of their group, here rather than at the tree, so that the
 # copies' enable nets are buffered and repaired with the rest of the design.
+# A smaller gate is cut only where its registers lie in groups more than 20 um apart: each heap bank's command
+# gate clocks 5 registers beside its macro and 9 about 95 um away (run K6's placement), and on global routes
+# those leaves arrived up to 85 ps after the register median (run K10), which alone broke the skew limit.
 source flow/gate_split.tcl
 set split_gates 0
 set copies 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]
-      && [llength [[[$inst findITerm GCLK] getNet] getITerms]] > 81} {
-    incr copies [split_gate $inst 64]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set size [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] > 81 ? 64 : 81}]
+  set added [split_gate $inst $size]
+  if {$added > 0} {
+    incr copies $added
     incr split_gates
   }
 }
