@@ -69,6 +69,11 @@ architecture gets the same review and adds its rows here.
        Run J's release sign-off (``runs/22_run_j_release.rst``): the routed
        repair swaps flavors only, so the detailed route's wires are signed
        off as routed.
+       Run K6 (sign-off at bda9481, ``runs/25_run_k6_route.rst``): global
+       route without overflow; the detailed route stopped at its bound of 20
+       passes with 5 violations beside the ring input pins, which sign-off's
+       routing, LVS (3 shorts) and DRC (one V4 spacing) checks fail. The bound
+       is now 40.
    * - R5
      - At FF only the 7% on the capture clock was applied. A hold path
        with 100 ps of non-common clock on each side needs about 18 ps of
@@ -83,6 +88,9 @@ architecture gets the same review and adds its rows here.
        ``signoff/pending``. Run J's release sign-off: corners 11 of 11 again;
        setup -15.8 ps at SS in func on 29 endpoints, hold -18.8 ps at FF on
        159 endpoints and -3.1 ps at TT on 3 (``runs/22_run_j_release.rst``).
+       Run K6's sign-off: corners 11 of 11; setup -34.4 ps at SS in func on 8
+       endpoints, hold -12.8 ps at FF on 90 endpoints and -3.1 ps at TT on 1
+       (``runs/25_run_k6_route.rst``).
    * - R6
      - A 32-byte key built as one beat and probed as two beats with an empty
        second beat has the same length but hashes one more beat, so the
@@ -120,6 +128,9 @@ architecture gets the same review and adds its rows here.
        shift hold with ``scan_en`` free -0.5 ps at SS and -18.8 ps at FF,
        shift setup 1,514.8 ps at SS; sign-off's shift output hold and port
        skew pass; the scan shift simulation passes 16 of 16 chains.
+       Run K6's sign-off: shift hold with ``scan_en`` free +6.4 ps at SS and
+       -12.8 ps at FF, shift setup 1,518.0 ps at SS; the scan shift simulation
+       passes 16 of 16 chains (``runs/25_run_k6_route.rst``).
    * - R8
      - A cut beside dispatch is crossed by heap write data, staging read
        data and beat 0 (768 wires) plus about 100 control wires, 85% of the
@@ -160,15 +171,18 @@ architecture gets the same review and adds its rows here.
        15.5 ps at FF, ring skew 42.9 ps at SS (``runs/21_run_j.rst``). Release
        run of run J, after the routed repair: the same, 28.4 ps at SS and
        15.5 ps at FF (``runs/22_run_j_release.rst``).
+       Run K6's sign-off: within 24.9 ps at SS and 17.5 ps at FF, ring skew
+       41.2 ps at SS (``runs/25_run_k6_route.rst``).
    * - R12
      - A macro tap 50 ps early at FF is about 100 ps early at SS, over the
        80 ps skew. A macro on a port path would break the 30 ps port window,
        and hold chains on all 3,438 macro inputs would take about 19% of
        the cell area.
      - medium
-     - The macro clock leads by about 30 ps at FF and stays within 80 ps at
-       every corner. The rest of the 50 ps hold comes from path delay and
-       at most one delay cell per input. No port goes to a macro pin.
+     - The macro clock leads by about 12 ps at FF (20 ps at SS; 30 and 50 ps
+       up to run K9) and stays within 80 ps at every corner. The rest of the
+       50 ps hold comes from path delay and hold buffers. No port goes to a
+       macro pin.
      - Project skew script with macro pins, the project's hold buffer area
        script, and sign-off's clocks check.
        Routed (run Hr): the macro pins lead the ``core_clk`` registers by 49.0
@@ -181,6 +195,13 @@ architecture gets the same review and adds its rows here.
        48.4 to 70.2 ps at SS and 27.0 to 42.5 ps at FF, skew with the macro
        pins 131.8 ps at SS and 99.9 ps at FF (the registers' own spread);
        hold buffers 3.71% of cell area (``runs/22_run_j_release.rst``).
+       Run K6's sign-off: lead 33.7 to 78.9 ps at SS and 21.9 to 41.1 ps at
+       FF, skew with the macro pins 202.2 ps at SS and 124.0 ps at FF, of which
+       158.9 and 102.8 ps at the registers; hold buffers 4.09% of cell area
+       (``runs/25_run_k6_route.rst``). The tree stage now sets the macros 20 ps
+       ahead instead of 50 ps: at run K11's global route the lead was 15.9 to
+       32.7 ps and the skew with the macro pins 90.8 ps at SS (placement
+       estimate).
    * - R13
      - An isolated 256-byte probe (9 segments) takes 22 cycles through the
        reorder buffer against 20, and the plan had measured one-beat
@@ -225,6 +246,9 @@ architecture gets the same review and adds its rows here.
        Release run of run J: all 14,441 register clock pins reached by the
        tester clock; shift hold -0.5 ps at SS and -18.8 ps at FF, on paths
        the flavor-swap repair could not slow (``runs/22_run_j_release.rst``).
+       Run K6's sign-off: all 14,441 register clock pins reached by the tester
+       clock; shift hold +6.4 ps at SS and -12.8 ps at FF
+       (``runs/25_run_k6_route.rst``).
    * - S2
      - A table clear was not ordered against keys, so a build accepted
        before the clear could write its entry after the walk had passed

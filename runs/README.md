@@ -37,6 +37,10 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | grt-K5 | 6355493 (branch k5) | pipe gate enable from registers (RTL), last outlier round in the tree stage, global route as grt-K4; not routed | -142.12 (global route, hasher key gate enable) | -1.64 | -5.77 | none | | 43,410 design area, 57% | [runs K4 to K6](24_run_k4.rst) |
 | grt-K6 | 544c2dd (tree stage of branch k6 at 3f982be, global route stage of 01e3425) | leaf drivers moved to their registers in the tree stage, global route as grt-K4; the database for the next detailed route | -32.64 (global route) | -0.42 | +2.75 | none | | 43,471 design area, 57% | [runs K4 to K6](24_run_k4.rst) |
 | grt-K7 | 0db38f4 (run K3's stages to the tree's repair) | grt-K4 with a second slew repair on global route parasitics; stopped after 20 minutes in that repair | | | | | | | [runs K4 to K6](24_run_k4.rst) |
+| route-K6 | 18cd02d (views at bda9481) | detailed route, routed repair by flavor swaps, fill, GDS, views, full sign-off from a clean checkout | -34.4 (sign-off, SS, func, 8 endpoints) | -0.11 | -12.8 (FF, 90 endpoints), -3.1 (TT) | none | 5 router violations left at the pass bound of 20 (3:17, 39.95 GB peak), all beside the ring input pins | 43,471 design area, 57% | [run K6 routed](25_run_k6_route.rst) |
+| grt-K9 | 17bce28 (branch k9) | run K6 with lockup latches left out of the outlier rounds, a last round reaching 250 um and idle clock buffers removed; not routed | -33.22 (global route) | -0.22 | +3.94 | none | | 43,470 design area, 57% | [run K6 routed](25_run_k6_route.rst) |
+| grt-K10 | 7233d2f (branch k10) | run K9 with the macros 20 ps ahead instead of 50 ps; not routed | -42.11 (global route) | -0.49 | +0.40 | none | | 43,653 design area, 57% | [run K6 routed](25_run_k6_route.rst) |
+| grt-K11 | de5a2f7 (branch k11, merged into main at 50e346d) | run K10 with clock gates of 81 registers or fewer split at groups more than 20 um apart; the database for the next detailed route | -23.46 (global route) | -0.79 | +2.47 | none | | 43,702 design area, 57% | [run K6 routed](25_run_k6_route.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
