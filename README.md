@@ -17,7 +17,7 @@ took clock transitions from 218 pins at up to 120.5 ps at TT to 2 pins at 45.5 p
 enables, hold -12.8 ps at FF (90 endpoints) and -3.1 ps at TT, `core_clk` skew 158.9 ps at SS (two beat
 registers behind a wire buffer), one port register 56.7 ps from the mean, the clock trunk below M6 on 484
 nets, and routing, LVS and DRC on 5 router violations left at the pass bound beside the ring input pins.
-Each is a row in `signoff/pending`; what is open is listed at the end. Main has since taken runs K9 to K11
+The sign-off items among them are rows in `signoff/pending` (skew and the clock trunk are the project's own scripts); what is open is listed at the end. Main has since taken runs K9 to K11
 (tree stage and placement) and a pass bound of 40, and run K11's database to global route is the next
 detailed route. RTL was frozen at 2782c63 and changed three times since (specification, section RTL
 freeze). The outline is 390.96 x 195.48 um (core).
