@@ -74,6 +74,9 @@ architecture gets the same review and adds its rows here.
        passes with 5 violations beside the ring input pins, which sign-off's
        routing, LVS (3 shorts) and DRC (one V4 spacing) checks fail. The bound
        is now 40.
+       Run K11 (sign-off at 1cf9058, ``runs/26_run_k11_route.rst``): global
+       route without overflow; the detailed route ended clean after 16 passes,
+       and sign-off's routing, LVS and DRC pass.
    * - R5
      - At FF only the 7% on the capture clock was applied. A hold path
        with 100 ps of non-common clock on each side needs about 18 ps of
@@ -91,6 +94,9 @@ architecture gets the same review and adds its rows here.
        Run K6's sign-off: corners 11 of 11; setup -34.4 ps at SS in func on 8
        endpoints, hold -12.8 ps at FF on 90 endpoints and -3.1 ps at TT on 1
        (``runs/25_run_k6_route.rst``).
+       Run K11's sign-off: corners 11 of 11; setup -36.3 ps at SS in func on 8
+       endpoints, hold -6.4 ps at FF on 54 endpoints, met at SS and TT
+       (``runs/26_run_k11_route.rst``).
    * - R6
      - A 32-byte key built as one beat and probed as two beats with an empty
        second beat has the same length but hashes one more beat, so the
@@ -131,6 +137,9 @@ architecture gets the same review and adds its rows here.
        Run K6's sign-off: shift hold with ``scan_en`` free +6.4 ps at SS and
        -12.8 ps at FF, shift setup 1,518.0 ps at SS; the scan shift simulation
        passes 16 of 16 chains (``runs/25_run_k6_route.rst``).
+       Run K11's sign-off: shift hold with ``scan_en`` free +11.6 ps at SS and
+       -7.0 ps at FF, shift setup 1,499.9 ps at SS; the scan shift simulation
+       passes 16 of 16 chains (``runs/26_run_k11_route.rst``).
    * - R8
      - A cut beside dispatch is crossed by heap write data, staging read
        data and beat 0 (768 wires) plus about 100 control wires, 85% of the
@@ -173,6 +182,8 @@ architecture gets the same review and adds its rows here.
        15.5 ps at FF (``runs/22_run_j_release.rst``).
        Run K6's sign-off: within 24.9 ps at SS and 17.5 ps at FF, ring skew
        41.2 ps at SS (``runs/25_run_k6_route.rst``).
+       Run K11's sign-off: within 22.0 ps at SS and 15.9 ps at FF, ring skew
+       36.0 ps at SS (``runs/26_run_k11_route.rst``).
    * - R12
      - A macro tap 50 ps early at FF is about 100 ps early at SS, over the
        80 ps skew. A macro on a port path would break the 30 ps port window,
@@ -202,6 +213,10 @@ architecture gets the same review and adds its rows here.
        ahead instead of 50 ps: at run K11's global route the lead was 15.9 to
        32.7 ps and the skew with the macro pins 90.8 ps at SS (placement
        estimate).
+       Run K11's sign-off: lead 1.1 to 44.8 ps at SS and -9.0 to 29.1 ps at FF,
+       skew with the macro pins 108.0 ps at SS and 80.0 ps at FF, of which
+       105.5 and 69.9 ps at the registers; hold buffers 5.52% of cell area
+       (``runs/26_run_k11_route.rst``).
    * - R13
      - An isolated 256-byte probe (9 segments) takes 22 cycles through the
        reorder buffer against 20, and the plan had measured one-beat
@@ -249,6 +264,9 @@ architecture gets the same review and adds its rows here.
        Run K6's sign-off: all 14,441 register clock pins reached by the tester
        clock; shift hold +6.4 ps at SS and -12.8 ps at FF
        (``runs/25_run_k6_route.rst``).
+       Run K11's sign-off: all 14,441 register clock pins reached by the tester
+       clock; shift hold +11.6 ps at SS and -7.0 ps at FF
+       (``runs/26_run_k11_route.rst``).
    * - S2
      - A table clear was not ordered against keys, so a build accepted
        before the clear could write its entry after the walk had passed

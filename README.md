@@ -3,58 +3,57 @@
 The hash join engine is one of the eight string-key join engines of a columnar database accelerator. Build and probe keys of up to 256 bytes arrive on a 256-bit AXI4-Stream port, are normalized and hashed, and are stored in a bucket table of eight 256x64 SRAM banks and a key heap of eight 256x256 banks. Four compare lanes fetch candidate records through a bank-to-lane crossbar and compare them with the probe key segment by segment, and a reorder buffer returns the matching row ID pairs in probe order on a 64-bit AXI4-Stream port. Registers sit on AXI4-Lite at half the core clock, and a 544-bit ring segment of the accelerator's fabric passes through the block on its own clock. The block is hardened flat on ASAP7 with 21 SRAM macros, for 1.0 GHz at SS (0.63 V, 100 C) under a ten-year reliability grade.
 
 **Status: released as 1.0, not signed off.** Release 1.0 is be7a837 (its run: `runs/22_run_j_release.rst`).
-The last full sign-off is that of run K6 at bda9481 (`runs/25_run_k6_route.rst`, `runs/signoff.csv`): from a
-clean checkout of bda9481, with `build/` empty apart from run K6's flow folder copied in (its content-keyed
-stages up to the GDS all up to date), `make signoff FLOW_DIR=build/flowK` rebuilt the views, whose committed
-copies passed `rebuilt`, and ran the target scripts and the scan shift simulation; its sign-off command,
-given `--record --release`, stopped at once because those two need runs of their own, and `signoff run
-signoff/hje.toml -D flow=build/flowK -j 8 --record` then ran by hand on the same checkout and build:
-SIGNOFF FAIL in 9,098 s (22 checks passed; failed: crossings, only on a pending row that it no longer needs, routing, DRC, LVS and clocks; open: slack and electrical). Run K6 is the flow of 18cd02d to the GDS: run K6's tree stage, run K4's global route stage, a
-detailed route bounded at 20 passes and the routed repair by flavor swaps. Against release 1.0 (run J) it
-took clock transitions from 218 pins at up to 120.5 ps at TT to 2 pins at 45.5 ps, signal transitions from
-3,855 pins to 2,860 at SS, `ctl_clk` insertion against `core_clk` from -54.2 to -27.3 ps, and passes
-`crossings` but for a pending row that it no longer needs. Still failing: setup -34.4 ps on 8 split gate
-enables, hold -12.8 ps at FF (90 endpoints) and -3.1 ps at TT, `core_clk` skew 158.9 ps at SS (two beat
-registers behind a wire buffer), one port register 56.7 ps from the mean, the clock trunk below M6 on 484
-nets, and routing, LVS and DRC on 5 router violations left at the pass bound beside the ring input pins.
-The sign-off items among them are rows in `signoff/pending` (skew and the clock trunk are the project's own scripts); what is open is listed at the end. Main has since taken runs K9 to K11
-(tree stage and placement) and a pass bound of 40, and run K11's database to global route is the next
-detailed route. RTL was frozen at 2782c63 and changed three times since (specification, section RTL
-freeze). The outline is 390.96 x 195.48 um (core).
+The last full sign-off is that of run K11 at 1cf9058 (`runs/26_run_k11_route.rst`, `runs/signoff.csv`): from a
+clean checkout of 1cf9058, with `build/` empty apart from run K11's flow folder copied in (its content-keyed
+stages up to the GDS all up to date), `make signoff FLOW_DIR=build/flowK SIGNOFF_ARGS=--record` rebuilt the
+views, whose committed copies passed `rebuilt`, ran the sign-off command with `--record`, the target scripts
+and the scan shift simulation: SIGNOFF FAIL in 8,947 s (22 checks passed; failed: the static drop, and
+routing, LVS and DRC only on run K6's pending rows, which nothing fails under any more; open: slack, clocks and
+electrical). Run K11 is the flow of 597d840 (runs K9 to K11 in the tree stage and placement,
+a detailed route bounded at 40 passes, the routed repair by flavor swaps). Its detailed route ended clean after
+16 passes, and sign-off's routing, LVS and DRC pass; crossings pass. Still failing: setup -36.3 ps on 8
+endpoints (bucket paths and split gate enables), hold -6.4 ps at FF on 54 endpoints (ring inputs), 2,834 signal
+pins over 75 ps at SS, one clock pin at 45.2 ps at TT, one port register (`u_reorder.match_event`) 51.5 ps from
+the mean, static drop 1.0039% on VDD in one row above the west bucket macros (new in this run), `core_clk`
+skew 105.5 ps at SS, shift hold -7.0 ps at FF and the clock trunk below M6 on 497 nets. The sign-off items
+among them are rows in `signoff/pending` (skew, shift hold and the clock trunk are the project's own scripts);
+what is open is listed at the end. `signoff run signoff/hje.toml --release` has not run. RTL was frozen at
+2782c63 and changed three times since (specification, section RTL freeze). The outline is 390.96 x 195.48 um
+(core).
 
-![Routed layout of hje, run K6](runs/hje_route_K6.png)
+![Routed layout of hje, run K11](runs/hje_route_K11.png)
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`); run F is `build/flowF` at 0e860e6 (`runs/15_run_f.rst`); runs G and H are `build/flowG` at aa85b44 and `build/flowH` at 58be8c0 (`runs/17_run_g.rst`). Sign-off figures are from the sign-off of run K6: a clean checkout of bda9481 on run K6's flow folder (`build/flowK`: run K6's detailed route, the routed repair by flavor swaps, fill and GDS; `runs/25_run_k6_route.rst`), named "K6 sign-off" below. Release 1.0's figures are from the release run of run J at 15e8073 (`runs/22_run_j_release.rst`); run Jb is the same database with the repair's extraction in a session of its own (after the release). Older sign-off figures are from run Hr (run H's detailed route without the routed repair, configuration of 3929c36, `runs/18_run_h_route.rst`) and run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
+Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`); run F is `build/flowF` at 0e860e6 (`runs/15_run_f.rst`); runs G and H are `build/flowG` at aa85b44 and `build/flowH` at 58be8c0 (`runs/17_run_g.rst`). Sign-off figures are from the sign-off of run K11: a clean checkout of 1cf9058 on run K11's flow folder (`build/flowK`: run K11's detailed route, the routed repair by flavor swaps, fill and GDS; `runs/26_run_k11_route.rst`), named "K11 sign-off" below; "K6 sign-off" is the clean checkout of bda9481 on run K6's folder (`runs/25_run_k6_route.rst`). Release 1.0's figures are from the release run of run J at 15e8073 (`runs/22_run_j_release.rst`); run Jb is the same database with the repair's extraction in a session of its own (after the release). Older sign-off figures are from run Hr (run H's detailed route without the routed repair, configuration of 3929c36, `runs/18_run_h_route.rst`) and run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
 | Probe throughput, keys up to 32 bytes | at least min(1.0, 0.225 x LANES) = 0.9 probes per cycle | 1.0 probes per cycle | fb19d95, `signoff --only bench`, run `workload` |
 | Probe-to-match latency, no contention | at most 20 core cycles | 19 cycles (8-beat probe) | fb19d95, same run |
-| Bench runs | 12 of 12 pass | 12 of 12 (17 of 17 bench items) | bda9481, K6 sign-off, sign-off `bench`; d098dd9 (backpressure chains), `signoff --only design,bench,coverage,mutants` and `tests/run_bench.sh` |
-| Coverage | 90% of lines and branches | 741 of 741 lines, 258 of 258 branches | d098dd9, `signoff --only coverage`; bda9481, K6 sign-off, sign-off `coverage` 3 of 3 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 on the first draw (survivor 16); 27 of 30, 20 of 20 on the second (survivors 2, 10, 14; see `runs/mutants.rst`) | d098dd9, `signoff --only mutants` and `--seed 2`; bda9481, K6 sign-off `mutants` 2 of 2 |
+| Bench runs | 12 of 12 pass | 12 of 12 (17 of 17 bench items) | 1cf9058, K11 sign-off, sign-off `bench`; d098dd9 (backpressure chains), `signoff --only design,bench,coverage,mutants` and `tests/run_bench.sh` |
+| Coverage | 90% of lines and branches | 741 of 741 lines, 258 of 258 branches | d098dd9, `signoff --only coverage`; 1cf9058, K11 sign-off, sign-off `coverage` 3 of 3 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 on the first draw (survivor 16); 27 of 30, 20 of 20 on the second (survivors 2, 10, 14; see `runs/mutants.rst`) | d098dd9, `signoff --only mutants` and `--seed 2`; 1cf9058, K11 sign-off `mutants` 2 of 2 |
 | Placed instances | about 50,000 | 52,000 cells after synthesis, 95,856 after the tree and its repair (run H, taps and end caps not counted); 101,723 placed in run B's final layout, fillers not counted | 2a937b7 and 58be8c0, run H; efd3e4a, run B |
 | Setup at SS, `func`, derated, placed | within about 5% of the period | -14.49 ps with ideal clocks after placement (run H, 1.4%); -2.86 ps (run G) | 58be8c0, run H; aa85b44, run G |
-| Setup at SS, `func`, derated | slack not negative | -34.4 ps routed, 8 of 17,910 endpoints, a split pipe gate enable (K6 sign-off, routed repair by flavor swaps); -15.8 ps (release run of run J); -23.46 ps at run K11's global route | bda9481, K6 sign-off, sign-off `slack`; 15e8073, release run of run J |
-| Hold, every mode and corner | slack not negative | -12.8 ps at FF in func (90 endpoints) and shift (91), -3.1 ps at TT (1), met at SS (K6 sign-off, `u_csr.cmd_toggle` to `u_control.cmd_seen`); -18.8 ps at FF (release run of run J) | bda9481, K6 sign-off, sign-off `slack` |
-| Skew per domain | at most 80 ps | `core_clk` 158.9 ps at SS and 102.8 ps at FF, 202.2 and 124.0 ps with the macro pins (lead 33.7 to 78.9 ps at SS); `ctl_clk` 23.6 ps, `ring_clk` 41.2 ps at SS (K6 sign-off). Run K11 at global route: `core_clk` 85.6 ps, 90.8 ps with the macro pins, at SS on placement parasitics | bda9481, K6 sign-off, `scripts/targets/clock_skew.tcl`; de5a2f7, run K11 |
-| Port register skew (sign-off) | at most 50 ps from the mean (250 ps in shift) | fails in func at SS on one port register, `u_reorder.match_event`, 56.7 ps from the mean (K6 sign-off); passed in the release run of run J | bda9481, K6 sign-off, sign-off `clocks` |
-| Ring registers from their mean | within 40 ps | 24.9 ps at SS, 17.5 ps at FF (K6 sign-off) | bda9481, K6 sign-off, `scripts/targets/clock_skew.tcl` |
-| `ctl_clk` insertion against `core_clk` | within 30 ps | -27.3 ps at SS, -28.2 ps at FF (K6 sign-off); -54.2 ps at SS (release run of run J) | bda9481, K6 sign-off, `scripts/targets/clock_skew.tcl` |
-| Shift hold with `scan_en` free | slack not negative | +6.4 ps at SS, -12.8 ps at FF; shift setup 1,518.0 ps at SS; all 14,441 register clock pins reached by the tester clock (K6 sign-off) | bda9481, K6 sign-off, `scripts/targets/shift_timing.tcl` |
-| Scan chains | 16, counts within 10% | 16 chains of 900 and 901, none ending on a synchronizer first stage; sign-off `crossings` finds no failing crossing (K6 sign-off) | bda9481, K6 sign-off, `scripts/targets/scan_chains.tcl`, sign-off `crossings` |
-| Scan shift simulation | every chain shifts | 16 of 16 chains on the routed netlist (374 s in Icarus) | bda9481, K6 sign-off, `tests/scan_shift/run.sh` |
-| SLVT share of cells | at most 28% | 7.89% routed | bda9481, K6 sign-off, `scripts/targets/slvt_share.tcl` |
-| Hold buffer area | under 10% of cell area | 4.09% routed | bda9481, K6 sign-off, `scripts/targets/hold_share.tcl` |
-| Utilization | about 50% | 56.9% routed | bda9481, K6 sign-off, `scripts/targets/utilization.tcl` |
-| Clock trunk below M6 | none | 484 of 2,659 trunk nets with wire below M6 (K6 sign-off); 495 of 2,908 (release run of run J) | bda9481, K6 sign-off, `scripts/targets/clock_trunk.tcl` |
-| Transition | 75 ps signal, 45 ps clock | 2,860 signal pins over at SS, 778 at TT, 502 at FF, worst 328.6 ps on an idle leaf split buffer's input; clock 45.5 ps at TT on 2 of 14,420 pins (K6 sign-off); 3,855 signal pins and 218 clock pins at up to 120.5 ps (release run of run J) | bda9481, K6 sign-off, sign-off `electrical` and `clocks` |
-| Static IR drop per rail | at most 1.0% (block share of 2%) | passes, 2 of 2 (K6 sign-off, whose output gives no figure); 0.89% on VDD, 0.79% on VSS (run Hr) | bda9481, K6 sign-off, sign-off `ir`; 3929c36, run Hr |
-| Routing, DRC, LVS | clean | 5 router violations left at the detailed route's bound of 20 passes, beside the ring input pins: sign-off routing 4 of 8, LVS 6 of 7 (3 shorts) and DRC 3 of 4 (one V4 spacing) (K6 sign-off); routing 6 of 6, LVS 7 of 7 and DRC 3 of 3 on run Jb | bda9481, K6 sign-off; run Jb, `signoff run --only routing` and `--only lvs,drc` |
+| Setup at SS, `func`, derated | slack not negative | -36.3 ps routed, 8 of 17,921 endpoints, `u_bucket.last_store` to `u_bucket.claimed_word[25]` (K11 sign-off, routed repair by flavor swaps); -34.4 ps (K6 sign-off); -15.8 ps (release run of run J) | 1cf9058, K11 sign-off, sign-off `slack`; bda9481, K6 sign-off |
+| Hold, every mode and corner | slack not negative | -6.4 ps at FF in func and shift (54 endpoints, 53 of them `ring_in` inputs), met at SS and TT (K11 sign-off); -12.8 ps at FF (K6 sign-off) | 1cf9058, K11 sign-off, sign-off `slack` |
+| Skew per domain | at most 80 ps | `core_clk` 105.5 ps at SS and 69.9 ps at FF, 108.0 and 80.0 ps with the macro pins (lead 1.1 to 44.8 ps at SS); `ctl_clk` 25.5 ps, `ring_clk` 36.0 ps at SS (K11 sign-off); `core_clk` 158.9 ps at SS (K6 sign-off) | 1cf9058, K11 sign-off, `scripts/targets/clock_skew.tcl` |
+| Port register skew (sign-off) | at most 50 ps from the mean (250 ps in shift) | fails in func at SS on one port register, `u_reorder.match_event`, 51.5 ps from the mean (K11 sign-off); 56.7 ps (K6 sign-off) | 1cf9058, K11 sign-off, sign-off `clocks` |
+| Ring registers from their mean | within 40 ps | 22.0 ps at SS, 15.9 ps at FF (K11 sign-off) | 1cf9058, K11 sign-off, `scripts/targets/clock_skew.tcl` |
+| `ctl_clk` insertion against `core_clk` | within 30 ps | -23.3 ps at SS, -25.7 ps at FF (K11 sign-off); -54.2 ps at SS (release run of run J) | 1cf9058, K11 sign-off, `scripts/targets/clock_skew.tcl` |
+| Shift hold with `scan_en` free | slack not negative | +11.6 ps at SS, -7.0 ps at FF; shift setup 1,499.9 ps at SS; all 14,441 register clock pins reached by the tester clock (K11 sign-off) | 1cf9058, K11 sign-off, `scripts/targets/shift_timing.tcl` |
+| Scan chains | 16, counts within 10% | 16 chains of 900 and 901, none ending on a synchronizer first stage; sign-off `crossings` passes (K11 sign-off) | 1cf9058, K11 sign-off, `scripts/targets/scan_chains.tcl`, sign-off `crossings` |
+| Scan shift simulation | every chain shifts | 16 of 16 chains on the routed netlist (362 s in Icarus) | 1cf9058, K11 sign-off, `tests/scan_shift/run.sh` |
+| SLVT share of cells | at most 28% | 7.87% routed | 1cf9058, K11 sign-off, `scripts/targets/slvt_share.tcl` |
+| Hold buffer area | under 10% of cell area | 5.52% routed | 1cf9058, K11 sign-off, `scripts/targets/hold_share.tcl` |
+| Utilization | about 50% | 57.2% routed | 1cf9058, K11 sign-off, `scripts/targets/utilization.tcl` |
+| Clock trunk below M6 | none | 497 of 2,994 trunk nets with wire below M6 (K11 sign-off); 484 of 2,659 (K6 sign-off) | 1cf9058, K11 sign-off, `scripts/targets/clock_trunk.tcl` |
+| Transition | 75 ps signal, 45 ps clock | 2,834 signal pins over at SS, 745 at TT, 489 at FF, worst 221.0 ps on `place67104/A`; clock 45.2 ps at TT on 1 of 14,420 pins (K11 sign-off); 2,860 signal pins and 2 clock pins (K6 sign-off) | 1cf9058, K11 sign-off, sign-off `electrical` and `clocks` |
+| Static IR drop per rail | at most 1.0% (block share of 2%) | VDD 1.0039% at `gate_clock_driver_68` (104.6, 46.2 um), in one row above the west bucket macros; VSS passes (K11 sign-off); passed in the K6 sign-off (0.93% at the same row) | 1cf9058, K11 sign-off, sign-off `ir` |
+| Routing, DRC, LVS | clean | detailed route clean after 16 of at most 40 passes; sign-off routing, LVS and DRC pass but for the pending rows of run K6's router violations, which nothing fails under any more and which are removed (K11 sign-off); 5 router violations at the bound of 20 passes (K6 sign-off) | 1cf9058, K11 sign-off |
 
-The picture shows run K6's final database (`scripts/picture.tcl` on `build/flowK/6_final.odb` at bda9481), on the floorplan of every run since run B: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
+The picture shows run K11's final database (`scripts/picture.tcl` on `build/flowK/6_final.odb` at 1cf9058), on the floorplan of every run since run B: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
 
 ## Using the repository
 
@@ -95,12 +94,12 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 ## Open items
 
-- Sign-off: run K6's sign-off at bda9481 (`runs/25_run_k6_route.rst`) is the last full one, SIGNOFF FAIL; release 1.0 (be7a837) stays released, not signed off, and `signoff run signoff/hje.toml --release`, which needs a run of its own, has not run. Main has since taken runs K9 to K11 and the detailed route's bound of 40 passes; run K11's database to global route is in `build/flowK` with its stage keys checked against main, and its detailed route (about three hours with the machine alone), routed repair, GDS and a clean-checkout `make signoff` are next.
-- Routing, LVS and DRC: run K6's detailed route stopped at its bound of 20 passes with 5 violations beside the ring input pins, still falling (38, 38, 38, 17, 11, 5); sign-off's routing, LVS (3 shorts) and DRC (one V4 spacing) fail on them. The bound is now 40. A second route of the violating nets on the routed database redid the first pass over the whole die (16.6 GB at 10%) and was stopped.
-- Setup: -34.4 ps at SS on 8 split pipe gate enables (a gate copy's clock pin leads its registers by its subtree, and the flavor-swap repair has nothing left to swap there). Branch k5 takes the pipe gate's enable from registers (RTL), but at its global route the hasher's key gate enable, fed by the bucket stage's ready, missed by 142.1 ps, so it is not on main. Run K11 gives -23.46 ps at global route.
-- Hold after routing: -12.8 ps at FF on 90 endpoints, `u_csr.cmd_toggle` (`ctl_clk`) to `u_control.cmd_seen`, met at global route (+2.75 ps); the routed repair swaps flavors only (the changed-nets route does not fit in memory, `runs/21_run_j.rst`), so hold margin must be set before detailed routing.
-- Signal transitions: 2,860 pins over 75 ps at SS. The worst are the inputs of leaf split buffers that the outlier rounds left driving nothing, 162 to 164 um from their source (removed since run K9); the rest are signal nets left after the slew repair on placement parasitics before global routing, since a repair on global route parasitics does not end in useful time.
-- Clock skew: `core_clk` 158.9 ps at SS routed (two beat registers at 749.5 ps behind a wire buffer, which run K9's last outlier round moves), 202.2 ps with the macro pins (macros 33.7 to 78.9 ps ahead). The macros now lead by 20 ps instead of 50 ps, and small gates with far groups of registers are split: run K11 at global route reads 85.6 ps, 90.8 ps with the macro pins, on placement parasitics; its latest register is `u_reorder.match_event`, the only ungated register behind a balance delay chain, which also fails the port register window (56.7 ps from the mean at SS, limit 50 ps).
-- Clock transitions: 2 pins at 45.5 ps at TT against 45 ps (`u_hash.key_beat0[143]`), from 218 pins at up to 120.5 ps in release 1.0.
-- Clock trunk: 484 of 2,659 trunk nets have wire below M6, most a single leg of 1.1 to 1.9 um from a pin, outside the script's 1.0 um pin access window. Not passed, so its bad-input run on a routed database is still open.
+- Sign-off: run K11's sign-off at 1cf9058 (`runs/26_run_k11_route.rst`) is the last full one, SIGNOFF FAIL on the static drop on VDD and on run K6's pending rows for routing, LVS and DRC, which nothing fails under any more (removed since); release 1.0 (be7a837) stays released, not signed off, and `signoff run signoff/hje.toml --release`, which needs a run of its own, has not run.
+- Setup: -36.3 ps at SS on 8 endpoints: bucket paths into `claimed_word` and `probe_candidate`, whose launch register was clocked 79 ps after its capture register at global route, and split gate enables (-16.8 ps), whose gate copy's clock pin leads its registers by its subtree. The gate branches are balanced on placement parasitics and move apart on the routes; the flavor-swap repair has nothing left to swap there. Branch k5's RTL change of the pipe gate enable moved the miss to the hasher's key gate (-142.1 ps at its global route), so it is not on main.
+- Hold after routing: -6.4 ps at FF on 54 endpoints, 53 of them `ring_in` inputs, met at global route (+2.47 ps) with 5 ps of margin; the routed repair swaps flavors only. Run K13 (branch k12) repairs the input port and `ctl_clk` to `core_clk` paths with 15 ps at global route (530 endpoints and 490 more hold buffers at its global route, which on run K12's placement missed hold by 4.3 ps on a `core_clk` path whose capture clock came 90 ps after its launch clock at FF); a 15 ps margin everywhere found 11,545 endpoints and was stopped after two hours. Shift hold with `scan_en` free is -7.0 ps at FF, the same ring inputs.
+- Signal transitions: 2,834 pins over 75 ps at SS. The slew repair runs on placement parasitics, which miss most of the routed misses; global route parasitics find them, but a repair on them with 30% of margin cost 211 ps of setup on run K6's global route through nested wire buffer pairs (`runs/26_run_k11_route.rst`).
+- Static drop: 1.0039% on VDD in the row at y = 46.17 um between x = 100.8 and 109.4 um (0.93% there in run K6's sign-off); the grid's feed of that row is not read yet.
+- Clock skew: `core_clk` 105.5 ps at SS routed, 108.0 ps with the macro pins. `u_reorder.match_event`, the only ungated `core_clk` register, sits 175 um from its port behind two wire buffers and fails the port register window by 1.5 ps; run K12 places it beside its port, which with run K12's placement gave 57.0 ps of skew at the registers (68.5 ps with the macro pins) on placement parasitics after the tree, against 85.6 ps for run K11, but setup at global route of -58.19 ps against -23.46 ps (a bucket path with its launch register 141 ps after its capture register).
+- Clock transitions: 1 pin at 45.2 ps at TT against 45 ps (`u_hash.key_beat0[143]`).
+- Clock trunk: 497 of 2,994 trunk nets have wire below M6, most a single leg of 1.1 to 2.0 um from a pin, outside the script's 1.0 um pin access window. Not passed, so its bad-input run on a routed database is still open.
 - The placed design holds about 96,000 cells after the tree against the planned 50,000, of which about 47,000 buffers were inserted by the flow (run H, specification section Buffers added by the flow). A strong buffer after weak drivers, which gave 21,069 buffers instead of 46,264 in a trial on run E's placement, is not in the flow.

@@ -41,6 +41,9 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | grt-K9 | 17bce28 (branch k9) | run K6 with lockup latches left out of the outlier rounds, a last round reaching 250 um and idle clock buffers removed; not routed | -33.22 (global route) | -0.22 | +3.94 | none | | 43,470 design area, 57% | [run K6 routed](25_run_k6_route.rst) |
 | grt-K10 | 7233d2f (branch k10) | run K9 with the macros 20 ps ahead instead of 50 ps; not routed | -42.11 (global route) | -0.49 | +0.40 | none | | 43,653 design area, 57% | [run K6 routed](25_run_k6_route.rst) |
 | grt-K11 | de5a2f7 (branch k11, merged into main at 50e346d) | run K10 with clock gates of 81 registers or fewer split at groups more than 20 um apart; the database for the next detailed route | -23.46 (global route) | -0.79 | +2.47 | none | | 43,702 design area, 57% | [run K6 routed](25_run_k6_route.rst) |
+| route-K11 | 597d840 (views at 1cf9058) | detailed route, routed repair by flavor swaps, fill, GDS, views, full sign-off from a clean checkout | -36.3 (sign-off, SS, func, 8 endpoints) | -0.08 | -6.4 (FF, 54 endpoints) | none | none: clean after 16 of at most 40 passes (3:06, 39.7 GB peak) | 43,702 design area, 57% | [run K11 routed](26_run_k11_route.rst) |
+| grt-K12 | 1686dcb (branch k12) | run K11 with `u_reorder.match_event` placed beside its port and hold repaired with 15 ps everywhere; global route stopped in its hold repair after two hours (11,545 endpoints) | -43.24 (global route, after setup repair) | | | none | | | [run K11 routed](26_run_k11_route.rst) |
+| grt-K13 | 7ec3a81 (branch k12) | run K12's tree, hold repaired with 5 ps everywhere and 15 ps on the input port and `ctl_clk` to `core_clk` paths; not routed | -58.19 (global route) | -2.72 | -4.29 | none | | 43,856 design area, 57% | [run K11 routed](26_run_k11_route.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
