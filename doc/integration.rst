@@ -22,17 +22,18 @@ a header that names the command and the database that wrote it, and
 ``make views VIEW_COMMIT=views`` copies them there once every check has
 passed. The GDS, netlist and SPEF are never committed.
 
-The committed abstract, timing models and pin map come from run J
-(``runs/22_run_j_release.rst``): run J's detailed route after the routed
-repair stage of 97f7c05 (threshold voltage swaps only, so every wire stays
-as routed), filled and streamed. That database is not signed off, and its
-misses are listed in ``signoff/pending``. ``make views`` on it built and read
-back every view and passed the SS, TT and FF comparisons with the block's own
-timing (largest differences 5.24 ps at SS and 4.29 ps at TT on the
-clock-to-output of ``scan_out[15]``, 14.85 ps of 704.2 ps at FF, within the
-4% allowed), and copied the abstract, the timing models and the pin map into
-``views/`` and ``doc/pin_map.rst``. The abstract and pin map are the same as
-those of run Hr, whose pins and outline are the same.
+The committed abstract, timing models and pin map come from run K11
+(``runs/26_run_k11_route.rst``): run K11's detailed route after the routed
+repair stage of 597d840 (threshold voltage swaps only, so every wire stays
+as routed), filled and streamed, committed at 1cf9058. That database is not
+signed off, and its misses are listed in ``signoff/pending``. ``make views``
+on it built and read back every view and passed the SS, TT and FF
+comparisons with the block's own timing (largest differences -8.06 ps at SS
+and -5.00 ps at TT on the clock-to-output of ``m_match_tdata[3]``, 14.00 ps
+of 690.5 ps at FF on that of ``scan_out[2]``, within the 4% allowed), and the
+abstract, the timing models and the pin map were copied into ``views/`` and
+``doc/pin_map.rst``. The abstract and pin map are the same as those of run
+Hr, whose pins and outline are the same.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +105,8 @@ at SS on paths that start at the block's outputs, the SS model is
 optimistic by the gap between the latest and the earliest arrival.
 ``make views`` lists that gap for each output group in ``compare_ss.txt``
 in the view folder. On run B it was 129 to 202 ps, on run Hr 68.4 to
-270.1 ps, and on run J 69.2 to 262.4 ps (``ring_out`` 69.2 to 84.8 ps,
-``scan_out`` up to 262.4 ps).
+270.1 ps, on run J 69.2 to 262.4 ps, and on run K11 68.7 to 247.4 ps
+(``ring_out`` 68.7 to 82.0 ps, ``scan_out`` up to 247.4 ps).
 
 ``make views`` compares every model with the block's own timing at its
 corner (input setup and hold, clock-to-output and input capacitance) and
@@ -211,8 +212,8 @@ count from the ring registers' own arrival, as in ``func``.
 
 The timing models carry each clock pin's insertion delay, from the pin to
 the block's registers and macros, as its earliest and latest clock tree
-path. ``make chip-grade`` read them from run J's models at 15e8073
-(``runs/22_run_j_release.rst``):
+path. ``make chip-grade`` read them from run K11's models at 1cf9058
+(``runs/26_run_k11_route.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -222,17 +223,17 @@ path. ``make chip-grade`` read them from run J's models at 15e8073
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 491.1 to 725.0
-     - 363.8 to 552.0
-     - 292.0 to 451.3
+     - 473.5 to 678.5
+     - 348.3 to 507.4
+     - 275.5 to 410.2
    * - ``ctl_clk``
-     - 490.9 to 623.0
-     - 358.3 to 450.6
-     - 280.8 to 349.7
+     - 471.0 to 599.2
+     - 344.1 to 433.6
+     - 270.0 to 337.0
    * - ``ring_clk``
-     - 192.8 to 279.3
-     - 147.0 to 210.5
-     - 120.9 to 174.6
+     - 190.0 to 288.2
+     - 144.9 to 212.2
+     - 119.3 to 172.9
 
 The spread within each pin's range is the block's own skew with the macro
 clock pins counted, which is over the 80 ps target at SS and listed in
@@ -325,7 +326,10 @@ is shared, with 1.0% inside the block and 1.0% for the accelerator's grid
 down to the block's M9 straps. The block's drop includes 51.5 mW of macro
 power (4 mW for each of the eight 256x256 banks and 1.5 mW for each of the
 13 smaller macros) and the standard cells' power from the workload's
-activity.
+activity. On run K11's database sign-off read 1.0039% on VDD, in one row
+above the west bucket macros at (104.6, 46.2 um), over the block's 1.0%;
+VSS passed (``runs/26_run_k11_route.rst``). The block's share is listed as
+open in ``signoff/pending`` until it is met.
 
 
 Scan
