@@ -77,7 +77,11 @@ cts: clock-tree
 
 # Routing, fill and GDS
 global-route: cts
-	$(STAGE) 5_1_global_route $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/4_3_cts_repair.key flow/5_1_global_route.tcl $(TIMED_COMMON) \
+	$(STAGE) 5_1_route_balance $(FLOW_DIR)/5_1_route_balance.odb $(FLOW_DIR)/4_3_cts_repair.key flow/5_1_route_balance.tcl \
+	  flow/route_overflow.tcl flow/clock_balance.tcl flow/clock_rebalance.tcl flow/slew_sizing.tcl $(TIMED_COMMON) \
+	  -- $(OPENROAD) flow/5_1_route_balance.tcl
+	$(STAGE) 5_1_global_route $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/5_1_route_balance.key flow/5_1_global_route.tcl \
+	  flow/route_overflow.tcl $(TIMED_COMMON) \
 	  -- $(OPENROAD) flow/5_1_global_route.tcl
 
 detail-route: global-route

@@ -71,8 +71,10 @@ add_pdn_connect -grid heap -layers {M5 M6}
 add_pdn_connect -grid heap -layers {M6 M7} -cut_pitch 0.078
 
 # Bucket bank grid
-# Bucket banks take their M4 rails up through their own M5 straps to the core grid's M6 straps.
-define_pdn_grid -name bucket -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -orient {R0 MY}
+# Bucket banks take their M4 rails up through their own M5 straps to the core grid's M6 straps. The halo is
+# 1.5 um on top, not 2.0, because the first row above a bank starts exactly 2.0 um above it. With 2.0 the core
+# M5 straps stopped on that row's VDD rail without a via, and the rail was fed only every 27 um.
+define_pdn_grid -name bucket -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.0 2.0 2.0 1.5} -orient {R0 MY}
 add_pdn_stripe -grid bucket -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid bucket -layers {M4 M5}
 add_pdn_connect -grid bucket -layers {M5 M6}

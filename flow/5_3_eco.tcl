@@ -66,6 +66,17 @@ vt_report
 vt_swap_repair max 10 2000 0 0 0.25
 vt_swap_repair min 8 5000 8.0 2.0 0.25
 vt_swap_repair max 6 2000 0 0 0.25
+
+# Swap the drivers of nets over the transition limit
+# The routes leave pins over 75 ps that the repairs before routing did not see (run K11's sign-off: 2,834 at
+# SS, most of them 75 to 90 ps). In a trial on run K11's routed database with the sign-off's SS parasitics,
+# moving the 1,241 signal drivers of those nets that were not yet SLVT to SLVT left 1,624 pins over, with setup
+# unchanged. Each pass goes one flavor faster, and hold is mended after.
+for {set pass 0} {$pass < 2} {incr pass} {
+  if {[vt_swap_slew_pass 0.25] == 0} {
+    break
+  }
+}
 vt_swap_repair min 2 5000 8.0 2.0 0.25
 
 # Check that only flavors changed and that every wire is as routed

@@ -299,3 +299,80 @@ proc vt_swap_repair {kind passes paths guard margin slvt_cap} {
     }
   }
 }
+
+# The drivers of the signal nets with a pin over its transition limit
+# Read from the timer's violator report, so that every corner's limit counts.
+proc vt_slew_drivers {} {
+  set report [file join [pwd] $::flow_dir vt_slew_violators.rpt]
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pins 0
+  set drivers {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "vt_swap: violator $name is neither a pin nor a port"
+    }
+    incr pins
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_cells -of_objects $driver] 1
+    }
+  }
+  return [list $pins [dict keys $drivers]]
+}
+
+# One pass of swaps on the drivers of nets over the transition limit
+# Each driver goes one flavor faster, and the swap is undone if the cell's hold slack ends below both 0 and its
+# value before. The SLVT cells stay under slvt_cap of the standard cells. Returns the number of swaps kept.
+proc vt_swap_slew_pass {slvt_cap} {
+  lassign [vt_slew_drivers] pins drivers
+  lassign [vt_slvt_share] slvt standard_cells
+  set room [expr {int($slvt_cap * $standard_cells) - $slvt}]
+  set plan {}
+  foreach cell $drivers {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![vt_swappable $inst]} {
+      continue
+    }
+    lassign [vt_split [[$inst getMaster] getName]] stem flavor
+    set to [vt_faster $flavor]
+    if {$to eq "" || ($to eq "SL" && $room <= 0)} {
+      continue
+    }
+    if {$to eq "SL"} {
+      incr room -1
+    }
+    dict set plan $cell [list $stem$flavor $stem$to [vt_inst_slack $cell min]]
+  }
+  dict for {cell swap} $plan {
+    replace_cell $cell [lindex $swap 1]
+  }
+  sta::delays_invalid
+  set undo {}
+  dict for {cell swap} $plan {
+    lassign $swap from to before
+    set after [vt_inst_slack $cell min]
+    if {$after < 0 && $after < $before} {
+      lappend undo $cell $from
+    }
+  }
+  foreach {cell from} $undo {
+    replace_cell $cell $from
+  }
+  set kept [expr {[dict size $plan] - [llength $undo] / 2}]
+  puts "vt_swap: slew pass on $pins pins over the limit, [llength $drivers] drivers: [dict size $plan] swaps,\
+    [expr {[llength $undo] / 2}] undone, $kept kept"
+  return $kept
+}
