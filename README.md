@@ -17,7 +17,9 @@ pins over 75 ps at SS, one clock pin at 45.2 ps at TT, one port register (`u_reo
 the mean, static drop 1.0039% on VDD in one row above the west bucket macros (new in this run), `core_clk`
 skew 105.5 ps at SS, shift hold -7.0 ps at FF and the clock trunk below M6 on 497 nets. The sign-off items
 among them are rows in `signoff/pending` (skew, shift hold and the clock trunk are the project's own scripts);
-what is open is listed at the end. `signoff run signoff/hje.toml --release` has not run. RTL was frozen at
+what is open is listed at the end. The release bars (`signoff run signoff/hje.toml --release`) were run from a
+clean checkout of e7255b8 on the same database (`runs/27_run_k14.rst`): SIGNOFF FAIL, 26 passed, with the same
+figures, the open groups (slack, clocks, electrical) now failing as the bars require. RUN_K14_STATUS RTL was frozen at
 2782c63 and changed three times since (specification, section RTL freeze). The outline is 390.96 x 195.48 um
 (core).
 
@@ -66,8 +68,8 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 | `make place` | Synthesis, scan flip-flops, floorplan, pins, power grid and placement, each stage saved in `build/flow` |
 | `make trial-route` | A trial global route of the placed design, for the congestion map |
 | `make cts` | Scan chain stitching, clock trees with their balance and the moves of registers that arrive far from their gate's mean, then timing repair after the tree |
-| `make global-route`, `make detail-route`, `make gds` | Global route with setup and hold repair on its parasitics (overflow stops it), detailed route, fill and the final database, and the GDS |
-| `make eco` | Extraction of the routed design in a session of its own (`flow/5_3_extract.tcl`, since extraction drops the router's patch shapes), then timing repair on the routed database by threshold voltage swaps only (the three cell flavors share their abstracts, so every wire stays as routed): the clock tree's cells back to LVT, then setup and hold swaps on the failing paths, with checks that only flavors changed and that the wires hold their codes as routed; fill reads its database |
+| `make global-route`, `make detail-route`, `make gds` | Global route, then `core_clk`'s branches balanced again and the drivers of slow nets stepped up on its parasitics (`5_1_route_balance`), then setup and hold repair on them in a session of its own (overflow stops either), detailed route, fill and the final database, and the GDS |
+| `make eco` | Extraction of the routed design in a session of its own (`flow/5_3_extract.tcl`, since extraction drops the router's patch shapes), then timing repair on the routed database by threshold voltage swaps only (the three cell flavors share their abstracts, so every wire stays as routed): the clock tree's cells back to LVT, then setup and hold swaps on the failing paths and swaps of the drivers of nets over the transition limit, with checks that only flavors changed and that the wires hold their codes as routed; fill reads its database |
 | `make signoff` | Everything above to the GDS, then `make views` (sign-off compares the committed views with them), `signoff run`, the project's target scripts (`scripts/targets/run_all.sh`) and the scan shift simulation (`tests/scan_shift/run.sh`) |
 | `make views` | Hand-off views of the routed block: GDS, LEF, a Liberty model per corner (each written in its own session), netlist, SPEF and SDC, in `build/views` |
 | `make chip-grade` | The grade's chip-level set-up script (`integration/hje_chip_grade.tcl`) sourced in a small top that times the block's models at SS, TT and FF |
@@ -94,12 +96,12 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 ## Open items
 
-- Sign-off: run K11's sign-off at 1cf9058 (`runs/26_run_k11_route.rst`) is the last full one, SIGNOFF FAIL on the static drop on VDD and on run K6's pending rows for routing, LVS and DRC, which nothing fails under any more (removed since); release 1.0 (be7a837) stays released, not signed off, and `signoff run signoff/hje.toml --release`, which needs a run of its own, has not run.
-- Setup: -36.3 ps at SS on 8 endpoints: bucket paths into `claimed_word` and `probe_candidate`, whose launch register was clocked 79 ps after its capture register at global route, and split gate enables (-16.8 ps), whose gate copy's clock pin leads its registers by its subtree. The gate branches are balanced on placement parasitics and move apart on the routes; the flavor-swap repair has nothing left to swap there. Branch k5's RTL change of the pipe gate enable moved the miss to the hasher's key gate (-142.1 ps at its global route), so it is not on main.
-- Hold after routing: -6.4 ps at FF on 54 endpoints, 53 of them `ring_in` inputs, met at global route (+2.47 ps) with 5 ps of margin; the routed repair swaps flavors only. Run K13 (branch k12) repairs the input port and `ctl_clk` to `core_clk` paths with 15 ps at global route (530 endpoints and 490 more hold buffers at its global route, which on run K12's placement missed hold by 4.3 ps on a `core_clk` path whose capture clock came 90 ps after its launch clock at FF); a 15 ps margin everywhere found 11,545 endpoints and was stopped after two hours. Shift hold with `scan_en` free is -7.0 ps at FF, the same ring inputs.
-- Signal transitions: 2,834 pins over 75 ps at SS. The slew repair runs on placement parasitics, which miss most of the routed misses; global route parasitics find them, but a repair on them with 30% of margin cost 211 ps of setup on run K6's global route through nested wire buffer pairs (`runs/26_run_k11_route.rst`).
-- Static drop: 1.0039% on VDD in the row at y = 46.17 um between x = 100.8 and 109.4 um (0.93% there in run K6's sign-off); the grid's feed of that row is not read yet.
-- Clock skew: `core_clk` 105.5 ps at SS routed, 108.0 ps with the macro pins. `u_reorder.match_event`, the only ungated `core_clk` register, sits 175 um from its port behind two wire buffers and fails the port register window by 1.5 ps; run K12 places it beside its port, which with run K12's placement gave 57.0 ps of skew at the registers (68.5 ps with the macro pins) on placement parasitics after the tree, against 85.6 ps for run K11, but setup at global route of -58.19 ps against -23.46 ps (a bucket path with its launch register 141 ps after its capture register).
+- Sign-off: run K11's sign-off at 1cf9058 (`runs/26_run_k11_route.rst`) is the last full one, SIGNOFF FAIL on the static drop on VDD and on run K6's pending rows for routing, LVS and DRC, which nothing fails under any more (removed since). The release bars on the same database from a clean checkout of e7255b8 gave SIGNOFF FAIL, 26 passed, failed ir, slack, clocks and electrical (`runs/27_run_k14.rst`). Release 1.0 (be7a837) stays released, not signed off. Run K14 (the flow at this commit) has not been signed off.
+- Setup: -36.3 ps at SS on 8 endpoints: bucket paths into `claimed_word` and `probe_candidate`, whose launch register was clocked 79 ps after its capture register at global route, and split gate enables (-16.8 ps), whose gate copy's clock pin leads its registers by its subtree. The gate branches are balanced on placement parasitics and move apart on the routes (run K11: gate means over 36 ps on placement parasitics, 56 ps at global route, 64 ps routed); the flavor-swap repair has nothing left to swap there. Since run K14 the global route stage balances the branches again on its own parasitics (gate means over 35 ps there, setup -27.4 ps with a TNS of -157 ps against run K11's -23.5 ps and -791 ps at the same point). Branch k5's RTL change of the pipe gate enable moved the miss to the hasher's key gate (-142.1 ps at its global route), so it is not on main.
+- Hold after routing: -6.4 ps at FF on 54 endpoints, 53 of them `ring_in` inputs, met at global route (+2.47 ps) with 5 ps of margin; the routed repair swaps flavors only. Run K13 (branch k12) repairs the input port and `ctl_clk` to `core_clk` paths with 15 ps at global route (530 endpoints and 490 more hold buffers at its global route, which on run K12's placement missed hold by 4.3 ps on a `core_clk` path whose capture clock came 90 ps after its launch clock at FF); a 15 ps margin everywhere found 11,545 endpoints and was stopped after two hours. Run K14 has that second pass on main's placement (1,427 and 508 hold buffers) and missed hold at its global route by 5.7 ps at FF on a staging register file write address, after the legalization that follows the repair. Shift hold with `scan_en` free is -7.0 ps at FF, the same ring inputs.
+- Signal transitions: 2,834 pins over 75 ps at SS. The slew repair runs on placement parasitics, which miss most of the routed misses; global route parasitics find them, but a repair on them with 30% of margin cost 211 ps of setup on run K6's global route through nested wire buffer pairs (`runs/26_run_k11_route.rst`). Since run K14 the drivers of nets over 55 ps at global route step up one drive strength (pins over 75 ps there 491 against run K11's 1,050), and the routed repair swaps the drivers of nets still over the limit one flavor faster (2,834 to 1,580 pins on run K11's routed database, setup and hold unchanged, `runs/27_run_k14.rst`).
+- Static drop: 1.0039% on VDD in the row at y = 46.17 um between x = 100.8 and 109.4 um (0.93% there in run K6's sign-off). The cause was read on run K11's grid: the bucket banks' grid halo cut the core M5 straps exactly at the VDD rail of the first row above each bank, which was then fed only every 27 um. The halo is 1.5 um on top since run K14, and `scripts/reports/rail_feed.tcl` (fails above 12 um between via stacks) fails on run K11's grid and passes on run K14's; the drop has not been measured on run K14.
+- Clock skew: `core_clk` 105.5 ps at SS routed, 108.0 ps with the macro pins. The latest registers at run K14's global route (607 to 632 ps against a mean of 554 ps) hang under a leaf split buffer that is fed from a tree net 164 um away, which slows that net's other loads as well (`runs/27_run_k14.rst`); a feed buffer beside the leaf driver is the next change. `u_reorder.match_event`, the only ungated `core_clk` register, sits 175 um from its port behind two wire buffers and fails the port register window by 1.5 ps; run K12 places it beside its port, which with run K12's placement gave 57.0 ps of skew at the registers (68.5 ps with the macro pins) on placement parasitics after the tree, against 85.6 ps for run K11, but setup at global route of -58.19 ps against -23.46 ps (a bucket path with its launch register 141 ps after its capture register).
 - Clock transitions: 1 pin at 45.2 ps at TT against 45 ps (`u_hash.key_beat0[143]`).
 - Clock trunk: 497 of 2,994 trunk nets have wire below M6, most a single leg of 1.1 to 2.0 um from a pin, outside the script's 1.0 um pin access window. Not passed, so its bad-input run on a routed database is still open.
 - The placed design holds about 96,000 cells after the tree against the planned 50,000, of which about 47,000 buffers were inserted by the flow (run H, specification section Buffers added by the flow). A strong buffer after weak drivers, which gave 21,069 buffers instead of 46,264 in a trial on run E's placement, is not in the flow.

@@ -44,6 +44,8 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | route-K11 | 597d840 (views at 1cf9058) | detailed route, routed repair by flavor swaps, fill, GDS, views, full sign-off from a clean checkout | -36.3 (sign-off, SS, func, 8 endpoints) | -0.08 | -6.4 (FF, 54 endpoints) | none | none: clean after 16 of at most 40 passes (3:06, 39.7 GB peak) | 43,702 design area, 57% | [run K11 routed](26_run_k11_route.rst) |
 | grt-K12 | 1686dcb (branch k12) | run K11 with `u_reorder.match_event` placed beside its port and hold repaired with 15 ps everywhere; global route stopped in its hold repair after two hours (11,545 endpoints) | -43.24 (global route, after setup repair) | | | none | | | [run K11 routed](26_run_k11_route.rst) |
 | grt-K13 | 7ec3a81 (branch k12) | run K12's tree, hold repaired with 5 ps everywhere and 15 ps on the input port and `ctl_clk` to `core_clk` paths; not routed | -58.19 (global route) | -2.72 | -4.29 | none | | 43,856 design area, 57% | [run K11 routed](26_run_k11_route.rst) |
+| release-K11 | e7255b8 (clean checkout) | release bars (`--release`) on run K11's database: SIGNOFF FAIL, 26 passed, failed ir, slack, clocks, electrical | -36.3 (SS, extracted) | -0.08 | -6.4 (FF) | | clean | 14,089 | [run K14](27_run_k14.rst) |
+| grt-K14 | e609c8f (branch k14) | global route: bucket grid halo 1.5 um on top, branch balance and driver sizing on global route parasitics, second hold pass on inputs and the crossing | -27.38 (global route) | -0.16 | -5.73 | none | | 43,814 design area, 57% | [run K14](27_run_k14.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
