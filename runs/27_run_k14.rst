@@ -260,6 +260,52 @@ next change; it is not in run K14.
 Run K14's global route was judged fit to route: no overflow, setup within 4 ps of run K11's at the same point
 with a fifth of its TNS, and the hold miss on a path that the routed repair can swap.
 
+Run K15 at global route
+-----------------------
+
+Run K15 (0e4f81a, branch k15) is run K14 with the change named above: in the tree stage, a far leaf split buffer
+more than 50 um from the driver of its source net is fed by a ``BUFx12`` placed beside that driver. Of the first
+call's 35 splits, 18 got a feed buffer; after the outlier rounds the second call split 14 leaves (12 fed) where
+run K14's split 5. Run beside run K14's detailed route, on four cores, from run K14's scan chain database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, after the repairs
+     - Run K11
+     - Run K14
+     - Run K15
+   * - Setup, worst / TNS, SS
+     - -23.46 / -791.34 ps
+     - -27.38 / -157.42 ps
+     - -27.44 / -395.42 ps
+   * - Hold, worst, FF
+     - +2.47 ps
+     - -5.73 ps
+     - +1.76 ps
+   * - Pins over their transition limit
+     - 1,050
+     - 491
+     - 371
+   * - ``clock_leaf_split_6/A``
+     - 192.6 ps
+     - 266.7 ps
+     - not among the pins over 75 ps (79.7 ps in the first sizing round)
+   * - ``core_clk`` registers: least, 1st and 99th percentile, most
+     - 527.2, 539.8, 584.4, 612.0 ps
+     - 525.2, 539.6, 574.0, 632.4 ps
+     - 531.8, 550.0, 578.7, 622.1 ps
+   * - Spread of the gate means
+     - 56.3 ps
+     - 35.0 ps
+     - 32.8 ps
+
+The middle 98% of the registers lie within 28.7 ps in run K15, against 34.4 ps in run K14 and 44.6 ps in run
+K11, but the extremes are single registers and small groups: ``u_bucket.claimed_word[50]`` at 622.1 ps, the
+lane beat registers under ``g_lane[1].u_lane.g_beat[0].u_beat_gate.u_icg_split_3`` at 614.6 ps and others of
+the same gate at 531.8 ps. The branch balance moves whole gates, so these need the outlier moves on global route
+parasitics. Run K15 has not been routed.
+
 Detailed route
 --------------
 
