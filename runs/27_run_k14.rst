@@ -309,4 +309,34 @@ parasitics. Run K15 has not been routed.
 Detailed route
 --------------
 
-DR_SECTION
+``make detail-route`` started at 21:43, alone on the machine apart from run K15's stages on four cores (with
+the lowest claim on memory), on 8 threads. It was in its fifth pass when the session ended, and was stopped with
+it; the database up to global route is kept for the next route. Its passes, against run K11's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run K11, violations after the pass (elapsed)
+     - Run K14
+   * - 0
+     - 45,462 (56:03)
+     - 63,541 (57:54)
+   * - 1
+     - 12,124 (49:09)
+     - 23,990 (59:48)
+   * - 2
+     - 10,435 (26:14)
+     - 20,674 (43:48)
+   * - 3
+     - 1,149 (13:42)
+     - 10,471 (27:42)
+
+Peak memory was 40,721 MB (run K11 39,686 MB). The violations of passes 1 and 2 stand where they stood in run
+K11, only more of them. After pass 2 the 10 um squares with the most were in the gap between the staging and
+reorder macros at the south pins (x 210 to 250 um, y 0 to 10 um: 6,460 violations against run K11's 1,366) and
+on the west edge at the ring input pins (x 0 to 10 um, y 180 to 200 um: 3,786 against 499). By type, pass 1
+had 9,991 end-of-line keep-out, 5,994 shorts and 3,274 spacing violations (run K11 5,236, 2,255 and 2,053),
+most on M2 to M4. The 40 um square at the ring input pins holds 1,534 hold buffers against run K11's 1,106, the
+difference being the second hold pass; in the square at the south pins the counts are alike (1,847 and 1,882),
+so the driver sizing there is the first suspect for that square, which has not been read further.

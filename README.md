@@ -19,7 +19,12 @@ skew 105.5 ps at SS, shift hold -7.0 ps at FF and the clock trunk below M6 on 49
 among them are rows in `signoff/pending` (skew, shift hold and the clock trunk are the project's own scripts);
 what is open is listed at the end. The release bars (`signoff run signoff/hje.toml --release`) were run from a
 clean checkout of e7255b8 on the same database (`runs/27_run_k14.rst`): SIGNOFF FAIL, 26 passed, with the same
-figures, the open groups (slack, clocks, electrical) now failing as the bars require. RUN_K14_STATUS RTL was frozen at
+figures, the open groups (slack, clocks, electrical) now failing as the bars require. Run K14, the flow at this commit
+(the grid's feed of the row above the bucket banks, `core_clk`'s branches balanced and slow nets' drivers
+stepped up on the global routes, a second hold pass on the inputs and the crossing, transition swaps in the
+routed repair), reached global route with setup -27.4 ps (TNS -157 ps), hold -5.7 ps at FF and 491 pins over
+their transition limit; its detailed route converged more slowly than run K11's (10,471 violations after pass 3
+against 1,149) and was stopped with the session, so it has no sign-off (`runs/27_run_k14.rst`). RTL was frozen at
 2782c63 and changed three times since (specification, section RTL freeze). The outline is 390.96 x 195.48 um
 (core).
 
@@ -103,5 +108,6 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 - Static drop: 1.0039% on VDD in the row at y = 46.17 um between x = 100.8 and 109.4 um (0.93% there in run K6's sign-off). The cause was read on run K11's grid: the bucket banks' grid halo cut the core M5 straps exactly at the VDD rail of the first row above each bank, which was then fed only every 27 um. The halo is 1.5 um on top since run K14, and `scripts/reports/rail_feed.tcl` (fails above 12 um between via stacks) fails on run K11's grid and passes on run K14's; the drop has not been measured on run K14.
 - Clock skew: `core_clk` 105.5 ps at SS routed, 108.0 ps with the macro pins. The latest registers at run K14's global route (607 to 632 ps against a mean of 554 ps) hang under a leaf split buffer that is fed from a tree net 164 um away, which slows that net's other loads as well (`runs/27_run_k14.rst`); a feed buffer beside the leaf driver is the next change. `u_reorder.match_event`, the only ungated `core_clk` register, sits 175 um from its port behind two wire buffers and fails the port register window by 1.5 ps; run K12 places it beside its port, which with run K12's placement gave 57.0 ps of skew at the registers (68.5 ps with the macro pins) on placement parasitics after the tree, against 85.6 ps for run K11, but setup at global route of -58.19 ps against -23.46 ps (a bucket path with its launch register 141 ps after its capture register).
 - Clock transitions: 1 pin at 45.2 ps at TT against 45 ps (`u_hash.key_beat0[143]`).
+- Routing of run K14: its detailed route left 63,541, 23,990, 20,674 and 10,471 violations after passes 0 to 3 (run K11: 45,462, 12,124, 10,435 and 1,149) and was stopped with the session in pass 4. The excess stands at the south pins between the staging and reorder macros and at the ring input pins on the west edge, where the second hold pass added about 430 hold buffers; the route has to be run again, alone, before run K14 or run K15 (branch k15) can be signed off.
 - Clock trunk: 497 of 2,994 trunk nets have wire below M6, most a single leg of 1.1 to 2.0 um from a pin, outside the script's 1.0 um pin access window. Not passed, so its bad-input run on a routed database is still open.
 - The placed design holds about 96,000 cells after the tree against the planned 50,000, of which about 47,000 buffers were inserted by the flow (run H, specification section Buffers added by the flow). A strong buffer after weak drivers, which gave 21,069 buffers instead of 46,264 in a trial on run E's placement, is not in the flow.

@@ -46,6 +46,8 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | grt-K13 | 7ec3a81 (branch k12) | run K12's tree, hold repaired with 5 ps everywhere and 15 ps on the input port and `ctl_clk` to `core_clk` paths; not routed | -58.19 (global route) | -2.72 | -4.29 | none | | 43,856 design area, 57% | [run K11 routed](26_run_k11_route.rst) |
 | release-K11 | e7255b8 (clean checkout) | release bars (`--release`) on run K11's database: SIGNOFF FAIL, 26 passed, failed ir, slack, clocks, electrical | -36.3 (SS, extracted) | -0.08 | -6.4 (FF) | | clean | 14,089 | [run K14](27_run_k14.rst) |
 | grt-K14 | e609c8f (branch k14) | global route: bucket grid halo 1.5 um on top, branch balance and driver sizing on global route parasitics, second hold pass on inputs and the crossing | -27.38 (global route) | -0.16 | -5.73 | none | | 43,814 design area, 57% | [run K14](27_run_k14.rst) |
+| route-K14 | e609c8f (branch k14, now main) | detailed route stopped with the session in pass 4: 63,541, 23,990, 20,674 and 10,471 violations after passes 0 to 3 | | | | | 10,471 after pass 3 | | [run K14](27_run_k14.rst) |
+| grt-K15 | 0e4f81a (branch k15) | run K14 with far leaf split buffers fed by a buffer of their own; not routed | -27.44 (global route) | -0.40 | +1.76 | none | | 43,829 design area, 57% | [run K14](27_run_k14.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
