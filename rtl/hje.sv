@@ -87,14 +87,15 @@ module hje #(
   logic         halted;
   logic         phase;
   logic [11:0]  format;
-  logic         cmd_seen;
+  logic         apply_ready;
   logic         clear_start;
   logic         clear_active;
   logic [7:0]   clear_row;
   logic         ctl_phase;
   logic [11:0]  ctl_format;
-  logic         cmd_toggle;
-  logic         clear_toggle;
+  logic         cmd_request;
+  logic         grant_toggle;
+  logic         grant_clear;
   logic [31:0]  build_count;
   logic [31:0]  probe_count;
   logic [31:0]  match_count;
@@ -508,8 +509,9 @@ module hje #(
     .rst             (core_rst),
     .scan_en         (scan_en),
     .ctl_rst         (ctl_rst),
-    .cmd_toggle      (cmd_toggle),
-    .clear_toggle    (clear_toggle),
+    .cmd_request     (cmd_request),
+    .grant_toggle    (grant_toggle),
+    .grant_clear     (grant_clear),
     .ctl_phase       (ctl_phase),
     .ctl_format      (ctl_format),
     .halted          (halted),
@@ -524,7 +526,7 @@ module hje #(
     .stop            (stop),
     .phase           (phase),
     .format          (format),
-    .cmd_seen        (cmd_seen),
+    .apply_ready     (apply_ready),
     .clear_start     (clear_start),
     .clear_active    (clear_active),
     .clear_row       (clear_row),
@@ -572,11 +574,12 @@ module hje #(
     .status_clearing (clear_active),
     .status_overflow (status_overflow),
     .status_phase    (phase),
-    .cmd_seen        (cmd_seen),
+    .apply_ready     (apply_ready),
     .ctl_phase       (ctl_phase),
     .ctl_format      (ctl_format),
-    .cmd_toggle      (cmd_toggle),
-    .clear_toggle    (clear_toggle)
+    .cmd_request     (cmd_request),
+    .grant_toggle    (grant_toggle),
+    .grant_clear     (grant_clear)
   );
 
   // Ring segment

@@ -6,8 +6,9 @@ module hje_control (
   input  logic        scan_en,
   input  logic        ctl_rst,
 
-  input  logic        cmd_toggle,
-  input  logic        clear_toggle,
+  input  logic        cmd_request,
+  input  logic        grant_toggle,
+  input  logic        grant_clear,
   input  logic        ctl_phase,
   input  logic [11:0] ctl_format,
 
@@ -25,7 +26,7 @@ module hje_control (
   output logic        stop,
   output logic        phase,
   output logic [11:0] format,
-  output logic        cmd_seen,
+  output logic        apply_ready,
   output logic        clear_start,
   output logic        clear_active,
   output logic [7:0]  clear_row,
@@ -44,24 +45,22 @@ module hje_control (
   localparam logic [1:0] CLEAR = 2'd2;
 
   logic [1:0] state;
-  logic       clear_seen;
-  logic       pending;
-  logic       clear_pending;
-  logic       clear_window;
+  logic       grant_seen;
   logic       apply;
   logic       probe_event;
   logic [4:0] events;
   logic [31:0] counts [5];
-  logic       seen_clk;
   logic       copy_clk;
   logic       walk_clk;
   logic       overflow_clk;
 
-  // A command is pending while the request toggle differs from the copy seen here
-  assign pending = cmd_toggle ^ cmd_seen;
-  assign clear_pending = clear_toggle ^ clear_seen;
-  assign apply = (state == DRAIN) & pending & ~ctl_rst & halted & front_empty & back_empty;
-  assign clear_start = apply & clear_pending;
+  // Apply a command in the core cycle after the control side grants it
+  always_ff @(posedge clk) begin
+    grant_seen <= grant_toggle;
+  end
+
+  assign apply = (state == DRAIN) & (grant_toggle ^ grant_seen) & ~ctl_rst & ~rst;
+  assign clear_start = apply & grant_clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -69,15 +68,15 @@ module hje_control (
     end else begin
       case (state)
         RUN: begin
-          if (pending & ~ctl_rst) begin
+          if (cmd_request & ~ctl_rst) begin
             state <= DRAIN;
           end
         end
         DRAIN: begin
-          if (~pending | ctl_rst) begin
+          if (apply) begin
+            state <= grant_clear ? CLEAR : RUN;
+          end else if (~cmd_request | ctl_rst) begin
             state <= RUN;
-          end else if (apply) begin
-            state <= clear_pending ? CLEAR : RUN;
           end
         end
         default: begin
@@ -92,17 +91,13 @@ module hje_control (
   assign stop = state != RUN;
   assign clear_active = state == CLEAR;
 
-  // Follow the requests while either domain is in reset, so that no command appears from a reset alone
-  hje_clock_gate u_seen_gate (
-    .clk         (clk),
-    .enable      (apply | ctl_rst | rst),
-    .test_enable (scan_en),
-    .gated_clk   (seen_clk)
-  );
-
-  always_ff @(posedge seen_clk) begin
-    cmd_seen <= cmd_toggle;
-    clear_seen <= clear_toggle;
+  // Tell the control side once the engine has drained
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply_ready <= 1'b0;
+    end else begin
+      apply_ready <= (state == DRAIN) & ~apply & ~ctl_rst & halted & front_empty & back_empty;
+    end
   end
 
   // Core copies of phase and format
@@ -143,18 +138,13 @@ module hje_control (
   assign probe_event = key_event & phase;
   assign events = {overflow_event, drop_event, match_event, probe_event, build_event};
 
-  // Open the counter gates for the whole drain of a clear
-  // A clear starts only once the pipeline is empty, and that test is too deep to reach a gate enable in time.
-  // The gates open for every cycle in which a clear may start, and the registers choose for themselves.
-  assign clear_window = (state == DRAIN) & clear_pending;
-
   for (genvar c = 0; c < 5; c++) begin : g_counter
     logic        counter_clk;
     logic [31:0] value;
 
     hje_clock_gate u_counter_gate (
       .clk         (clk),
-      .enable      (events[c] | clear_window | rst),
+      .enable      (events[c] | clear_start | rst),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
@@ -179,7 +169,7 @@ module hje_control (
   // Sticky overflow
   hje_clock_gate u_overflow_gate (
     .clk         (clk),
-    .enable      (overflow_event | clear_window | rst),
+    .enable      (overflow_event | clear_start | rst),
     .test_enable (scan_en),
     .gated_clk   (overflow_clk)
   );
@@ -192,6 +182,6 @@ module hje_control (
     end
   end
 
-  assign status_idle = (state == RUN) & ~pending & front_empty & back_empty & reorder_empty;
+  assign status_idle = (state == RUN) & ~cmd_request & front_empty & back_empty & reorder_empty;
 
 endmodule

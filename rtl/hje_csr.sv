@@ -39,12 +39,13 @@ module hje_csr #(
   input  logic        status_clearing,
   input  logic        status_overflow,
   input  logic        status_phase,
-  input  logic        cmd_seen,
+  input  logic        apply_ready,
 
   output logic        ctl_phase,
   output logic [11:0] ctl_format,
-  output logic        cmd_toggle,
-  output logic        clear_toggle
+  output logic        cmd_request,
+  output logic        grant_toggle,
+  output logic        grant_clear
 );
 
   localparam logic [31:0] ID_VALUE = 32'h484A4501;
@@ -74,6 +75,8 @@ module hje_csr #(
   logic        arready_q;
   logic        bvalid_q;
   logic        rvalid_q;
+  logic        clear_request;
+  logic        write_void;
 
   logic        aw_take;
   logic        w_take;
@@ -82,6 +85,8 @@ module hje_csr #(
   logic        aw_held_next;
   logic        w_held_next;
   logic        rvalid_next;
+  logic        bvalid_next;
+  logic        grant;
   logic        ctrl_write;
   logic        format_write;
   logic [31:0] read_value;
@@ -103,9 +108,10 @@ module hje_csr #(
   assign aw_take = s_axil_awvalid & awready_q;
   assign w_take = s_axil_wvalid & wready_q;
   assign ar_take = s_axil_arvalid & arready_q;
-  assign do_write = aw_held & w_held & ~bvalid_q;
+  assign do_write = aw_held & w_held & ~bvalid_q & ~grant;
   assign aw_held_next = (aw_held & ~do_write) | aw_take;
   assign w_held_next = (w_held & ~do_write) | w_take;
+  assign bvalid_next = do_write | (bvalid_q & ~s_axil_bready);
   assign rvalid_next = ar_held | (rvalid_q & ~s_axil_rready);
 
   // Accept nothing while either domain is in reset
@@ -123,10 +129,10 @@ module hje_csr #(
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       ar_held <= ar_take;
-      awready_q <= ~aw_held_next & ~core_rst;
-      wready_q <= ~w_held_next & ~core_rst;
+      awready_q <= ~aw_held_next & ~bvalid_next & ~core_rst;
+      wready_q <= ~w_held_next & ~bvalid_next & ~core_rst;
       arready_q <= ~ar_take & ~rvalid_next & ~core_rst;
-      bvalid_q <= do_write | (bvalid_q & ~s_axil_bready);
+      bvalid_q <= bvalid_next;
       rvalid_q <= rvalid_next;
     end
   end
@@ -181,19 +187,45 @@ module hje_csr #(
     if (rst) begin
       ctl_phase <= 1'b0;
       ctl_format <= '0;
-      cmd_toggle <= 1'b0;
-      clear_toggle <= 1'b0;
     end else begin
-      cmd_toggle <= ~cmd_toggle;
       if (ctrl_write) begin
         ctl_phase <= w_data[0];
-        clear_toggle <= clear_toggle ^ w_data[1];
       end
       if (format_write & w_strb[0]) begin
         ctl_format[7:0] <= w_data[7:0];
       end
       if (format_write & w_strb[1]) begin
         ctl_format[11:8] <= w_data[11:8];
+      end
+    end
+  end
+
+  // Drop the command of a write that was taken before the core left reset
+  always_ff @(posedge clk) begin
+    if (rst | do_write) begin
+      write_void <= 1'b0;
+    end else if (core_rst & (aw_held | w_held | aw_take | w_take)) begin
+      write_void <= 1'b1;
+    end
+  end
+
+  // Command requests, merged until the core is granted them
+  // The grant hands the core the request as it stands and holds back the write of the same cycle, so that a
+  // write counts either in this grant, with the values that the core loads, or as a new request.
+  assign grant = cmd_request & apply_ready & ~core_rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_request <= 1'b0;
+      clear_request <= 1'b0;
+      grant_toggle <= 1'b0;
+      grant_clear <= 1'b0;
+    end else begin
+      cmd_request <= ~core_rst & ((cmd_request & ~grant) | ((ctrl_write | format_write) & ~write_void));
+      clear_request <= ~core_rst & ((clear_request & ~grant) | (ctrl_write & w_data[1] & ~write_void));
+      grant_toggle <= grant_toggle ^ grant;
+      if (grant) begin
+        grant_clear <= clear_request;
       end
     end
   end
@@ -205,7 +237,7 @@ module hje_csr #(
       ADDR_CONFIG:         read_value = CONFIG_VALUE;
       ADDR_CTRL:           read_value = {31'b0, ctl_phase};
       ADDR_KEY_FORMAT:     read_value = {20'b0, ctl_format};
-      ADDR_STATUS:         read_value = {27'b0, cmd_toggle ^ cmd_seen, status_phase, status_overflow, status_clearing, status_idle};
+      ADDR_STATUS:         read_value = {27'b0, cmd_request, status_phase, status_overflow, status_clearing, status_idle};
       ADDR_BUILD_COUNT:    read_value = build_count;
       ADDR_PROBE_COUNT:    read_value = probe_count;
       ADDR_MATCH_COUNT:    read_value = match_count;
