@@ -211,7 +211,7 @@ class Engine:
         self.pending_clear = False
 
     def status(self, idle=True):
-        idle = idle and not self.walking
+        idle = idle and not self.walking and not self.pending
         return ((1 if idle else 0)
                 | (int(self.walking) << 1)
                 | (int(self.overflow) << 2)

@@ -26,6 +26,9 @@ module hje_tb;
   localparam int OP_END        = 19;
   localparam int OP_MATCHES    = 20;
   localparam int OP_TEST_MODE  = 21;
+  localparam int OP_POLL       = 22;
+  localparam int OP_CORE_XFER  = 23;
+  localparam int OP_HELD_B     = 24;
 
   localparam logic [7:0] KEY_RATE      = 8'h01;
   localparam logic [7:0] KEY_LATENCY   = 8'h02;
@@ -34,6 +37,7 @@ module hje_tb;
   localparam logic [7:0] RESET_CORE    = 8'h01;
   localparam logic [7:0] RESET_CONTROL = 8'h02;
   localparam logic [7:0] RESET_RING    = 8'h04;
+  localparam logic [7:0] XFER_READ     = 8'h01;
 
   // Case file sizes
   localparam int OP_DEPTH    = 8192;
@@ -48,6 +52,7 @@ module hje_tb;
   localparam longint RUN_LIMIT   = 600000;
   localparam longint CLEAR_ROWS  = 256;
   localparam int     LATENCY_MAX = 20;
+  localparam int     TAKE_EDGES  = 4;
   localparam real    LANE_RATE   = 0.225;
 
   // Register map
@@ -237,7 +242,18 @@ module hje_tb;
   int      ring_edges;
   logic [543:0] ring_history [4];
 
+  // Slave readys across a core reset
+  bit      slave_watch;
+  int      slave_fall_edges;
+  int      slave_low_edges;
+
   // AXI4-Lite transfer records
+  realtime aw_taken_at;
+  realtime w_taken_at;
+  realtime core_fell_at;
+  bit      core_reset_done;
+  int      core_reset_offset;
+  int      core_reset_length;
   bit      ar_check_busy;
   realtime ctl_released;
   longint  ar_cycle;
@@ -495,6 +511,59 @@ module hje_tb;
     end
   end
 
+  // Start counting core edges when core_rst_n falls
+  always @(negedge core_rst_n) begin
+    if (judging) begin
+      slave_watch = 1'b1;
+      slave_fall_edges = 0;
+      slave_low_edges = 0;
+    end
+  end
+
+  // The slave can take a transfer up to the fourth core edge after core_rst_n falls, and then not
+  // before the core leaves reset. Behind its two synchronizer flip-flops the core is still reset at
+  // the second edge after the port rises, so the readys are held low from the fifth edge through
+  // the third edge after the rise (the first in test mode, where the synchronizer is bypassed).
+  initial begin : core_reset_slave
+    bit ctl_next;
+    logic [2:0] ready_next;
+    ctl_next = 1'b0;
+    ready_next = '0;
+    @(posedge judging);
+    forever begin
+      @(posedge core_clk);
+      if (slave_watch) begin
+        slave_fall_edges++;
+        if (!core_rst_n)
+          slave_low_edges = slave_fall_edges;
+        if (ctl_next && ready_next != 0 && slave_fall_edges > TAKE_EDGES
+            && slave_fall_edges <= slave_low_edges + (test_mode ? 1 : 3))
+          fail($sformatf("AXI4-Lite ready at core edge %0d after core_rst_n fell, %0d edges low (awready %b, wready %b, arready %b)",
+                         slave_fall_edges, slave_low_edges, ready_next[2], ready_next[1], ready_next[0]));
+        if (core_rst_n && slave_fall_edges > slave_low_edges + 3)
+          slave_watch = 1'b0;
+      end
+
+      // Sample what the next core edge takes
+      #(0.9 * period);
+      ctl_next = !ctl_clk;
+      ready_next = {s_axil_awready, s_axil_wready, s_axil_arready};
+    end
+  end
+
+  // No write is taken while a write response waits
+  initial begin : write_response_rule
+    @(posedge judging);
+    forever begin
+      @(posedge ctl_clk);
+      #(1.85 * period);
+      if (ctl_rst_n && s_axil_bvalid && s_axil_awvalid && s_axil_awready)
+        fail($sformatf("AW handshake (awaddr %h) while bvalid is high", s_axil_awaddr));
+      if (ctl_rst_n && s_axil_bvalid && s_axil_wvalid && s_axil_wready)
+        fail($sformatf("W handshake (wdata %h) while bvalid is high", s_axil_wdata));
+    end
+  end
+
   // Ring: random data in, the same data out two ring cycles later
   initial begin : ring_side
     int pass_edges;
@@ -560,6 +629,7 @@ module hje_tb;
     bit w_hs;
     bit b_hs;
     bit b_seen;
+    realtime edge_time;
     aw_done = 1'b0;
     w_done = 1'b0;
     aw_wait = 0;
@@ -590,11 +660,15 @@ module hje_tb;
       aw_before = aw_done;
       w_before = w_done;
       @(posedge ctl_clk);
+      edge_time = $realtime;
       #(0.1 * period);
-      if (aw_hs)
+      if (aw_hs) begin
         aw_done = 1'b1;
+        aw_taken_at = edge_time;
+      end
       if (w_hs) begin
         w_done = 1'b1;
+        w_taken_at = edge_time;
         w_handshake_packets = packets_started;
       end
       if (aw_done)
@@ -930,6 +1004,204 @@ module hje_tb;
     s_axil_rready = 1'b0;
   endtask
 
+  // Core edges after one time, up to and including another
+  function automatic int core_edges(input realtime from, input realtime upto);
+    return int'($floor(upto / period - 0.5 + 1e-6)) - int'($floor(from / period - 0.5 + 1e-6));
+  endfunction
+
+  // Pulse core_rst_n low after a delay, for exactly length core periods
+  task automatic core_reset_pulse(input realtime delay, input int length);
+    core_reset_done = 1'b0;
+    #(delay);
+    core_rst_n = 1'b0;
+    core_fell_at = $realtime;
+    #(length * period);
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    walk_guard = 1'b1;
+    core_reset_done = 1'b1;
+  endtask
+
+  // Compare STATUS with the fate of a write seen against a core reset. A write whose AW and W were
+  // both taken by the fourth core edge after the fall carries a dropped command, one taken wholly
+  // later is a command, and for a split write either outcome is accepted.
+  task automatic judge_command(input string what, input bit reset, input realtime aw_at, input realtime w_at,
+                               input logic [31:0] statuses);
+    logic [31:0] status;
+    logic [31:0] dropped;
+    logic [31:0] applied;
+    int aw_edge;
+    int w_edge;
+    string where;
+    dropped = {24'h0, statuses[7:0]};
+    applied = {24'h0, statuses[15:8]};
+    wait_status(32'h1, 32'h1);
+    read_register(STATUS_ADDR, status);
+    if (!reset) begin
+      if (status !== applied)
+        fail($sformatf("%s: STATUS %h, expected %h with the command applied", what, status, applied));
+      $display("%s: STATUS %h (applied)", what, status);
+      $fflush();
+      return;
+    end
+
+    aw_edge = core_edges(core_fell_at, aw_at);
+    w_edge = core_edges(core_fell_at, w_at);
+    where = $sformatf("AW at core edge %0d and W at %0d after core_rst_n fell", aw_edge, w_edge);
+    if (aw_edge <= TAKE_EDGES && w_edge <= TAKE_EDGES) begin
+      if (status !== dropped)
+        fail($sformatf("%s: %s, STATUS %h, expected %h with the command dropped", what, where, status, dropped));
+      $display("%s: %s, STATUS %h (dropped)", what, where, status);
+    end else if (aw_edge > TAKE_EDGES && w_edge > TAKE_EDGES) begin
+      if (status !== applied)
+        fail($sformatf("%s: %s, STATUS %h, expected %h with the command applied", what, where, status, applied));
+      $display("%s: %s, STATUS %h (applied)", what, where, status);
+    end else begin
+      if (status !== dropped && status !== applied)
+        fail($sformatf("%s: split write, %s, STATUS %h, expected %h or %h", what, where, status, dropped, applied));
+      $display("%s: %s, STATUS %h (split, either)", what, where, status);
+    end
+    $fflush();
+  endtask
+
+  // A transfer with a minimum core reset whose fall is offset, in thousandths of a core period, from
+  // the control edge before the transfer's valid rises
+  task automatic run_core_transfer(input bit read, input logic [11:0] addr, input logic [31:0] data,
+                                   input logic [31:0] statuses, input int offset, input int order,
+                                   input int gap, input int length);
+    logic [31:0] value;
+    bit aborted;
+    string what;
+    what = $sformatf("core reset at %0d in %s %h", offset, read ? "read" : "write", addr);
+    if (offset <= -3900)
+      fail("core reset offset before the operation starts");
+    at_ctl_step();
+    aw_taken_at = -1.0;
+    w_taken_at = -1.0;
+    fork
+      begin
+        #(4.0 * period);
+        if (read)
+          axi_read(addr, 0, value, aborted);
+        else
+          axi_write(addr, data, 4'hF, order, gap, 0, aborted);
+        if (aborted)
+          fail($sformatf("%s: abandoned", what));
+      end
+      core_reset_pulse((3.9 + offset / 1000.0) * period, length);
+    join
+
+    // A read taken across the reset still returns its data
+    if (read) begin
+      if (value !== data)
+        fail($sformatf("%s: read %h, expected %h", what, value, data));
+      $display("%s: read %h", what, value);
+      $fflush();
+      return;
+    end
+    judge_command(what, 1'b1, aw_taken_at, w_taken_at, statuses);
+  endtask
+
+  // A write whose B response waits for bready while the master already offers the next write,
+  // optionally with a minimum core reset offset from the edge at which bvalid is first seen
+  task automatic run_held_response(input logic [11:0] first_addr, input logic [31:0] first_data,
+                                   input logic [11:0] next_addr, input logic [31:0] next_data,
+                                   input int hold, input int offset, input int length,
+                                   input logic [31:0] statuses);
+    bit first_aw;
+    bit first_w;
+    bit first_b;
+    bit next_aw;
+    bit next_w;
+    bit on_next;
+    bit b_allowed;
+    bit aw_hs;
+    bit w_hs;
+    bit b_hs;
+    bit b_seen;
+    int b_cycles;
+    realtime edge_time;
+    realtime next_aw_at;
+    realtime next_w_at;
+    string what;
+    what = $sformatf("write %h behind the held B of %h", next_addr, first_addr);
+    first_aw = 1'b0;
+    first_w = 1'b0;
+    first_b = 1'b0;
+    next_aw = 1'b0;
+    next_w = 1'b0;
+    b_cycles = 0;
+    next_aw_at = -1.0;
+    next_w_at = -1.0;
+    core_reset_done = 1'b1;
+    at_ctl_step();
+    s_axil_wstrb = 4'hF;
+    forever begin
+      // Offer the next write in the cycle after the first one's AW and W are taken
+      on_next = first_aw && first_w;
+      s_axil_awaddr = on_next ? next_addr : first_addr;
+      s_axil_wdata = on_next ? next_data : first_data;
+      s_axil_awvalid = on_next ? !next_aw : !first_aw;
+      s_axil_wvalid = on_next ? !next_w : !first_w;
+      if (!first_b)
+        s_axil_bready = s_axil_bvalid && b_cycles >= hold && core_reset_done;
+      else
+        s_axil_bready = s_axil_bvalid;
+      b_allowed = first_b ? next_aw && next_w : first_aw && first_w;
+      #(1.75 * period);
+      aw_hs = s_axil_awvalid && s_axil_awready;
+      w_hs = s_axil_wvalid && s_axil_wready;
+      b_hs = s_axil_bvalid && s_axil_bready;
+      b_seen = s_axil_bvalid;
+      @(posedge ctl_clk);
+      edge_time = $realtime;
+      #(0.1 * period);
+      if (b_seen && !b_allowed)
+        fail($sformatf("%s: bvalid before the AW and W handshakes", what));
+      if (aw_hs) begin
+        if (on_next) begin
+          next_aw = 1'b1;
+          next_aw_at = edge_time;
+        end else begin
+          first_aw = 1'b1;
+        end
+      end
+      if (w_hs) begin
+        if (on_next) begin
+          next_w = 1'b1;
+          next_w_at = edge_time;
+        end else begin
+          first_w = 1'b1;
+        end
+      end
+      if (b_seen && !b_hs && !s_axil_bvalid)
+        fail($sformatf("%s: bvalid fell before bready", what));
+      if (b_seen && !first_b) begin
+        if (b_cycles == 0 && length > 0) begin
+          core_reset_offset = offset;
+          core_reset_length = length;
+          core_reset_done = 1'b0;
+          fork
+            core_reset_pulse(core_reset_offset / 1000.0 * period - 0.1 * period, core_reset_length);
+          join_none
+        end
+        b_cycles++;
+      end
+      if (b_hs) begin
+        if (s_axil_bresp !== 2'b00)
+          fail($sformatf("%s: bresp %b", what, s_axil_bresp));
+        if (first_b)
+          break;
+        first_b = 1'b1;
+      end
+      op_timer(what);
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    judge_command(what, length > 0, next_aw_at, next_w_at, statuses);
+  endtask
+
   // Change test_mode only while no reset is asserted and every synchronizer is settled
   task automatic run_test_mode(input bit value);
     if (!core_rst_n || !ctl_rst_n || !ring_rst_n)
@@ -1092,6 +1364,15 @@ module hje_tb;
     ring_edges = 0;
     for (int i = 0; i < 4; i++)
       ring_history[i] = '0;
+    slave_watch = 1'b0;
+    slave_fall_edges = 0;
+    slave_low_edges = 0;
+    aw_taken_at = -1.0;
+    w_taken_at = -1.0;
+    core_fell_at = -1.0;
+    core_reset_done = 1'b1;
+    core_reset_offset = 0;
+    core_reset_length = 0;
     ar_check_busy = 1'b0;
     ctl_released = -1.0;
     ar_cycle = 0;
@@ -1247,6 +1528,13 @@ module hje_tb;
           end
         OP_CTL_XFER:
           run_ctl_transfer(int'(b), addr, a, int'(c), int'(d));
+        OP_POLL:
+          wait_status(b, a);
+        OP_CORE_XFER:
+          run_core_transfer((flags & XFER_READ) != 0, addr, a, b, int'(c), int'(d[31:24]), int'(d[23:16]),
+                            int'(d[15:0]));
+        OP_HELD_B:
+          run_held_response(addr, a, c[31:20], b, int'(c[19:16]), int'(d[31:16]), int'(d[15:0]), 32'(c[15:0]));
         OP_CONFIG: begin
           int lanes;
           run_config(lanes);
