@@ -475,8 +475,9 @@ with 32-bit data. The two low address bits are ignored.
      - 0
      - Bits 11:0, heap segments allocated (0 to 2,048)
 
-Every other address reads 0. Writes to read-only or unmapped addresses are
-ignored.
+Every other address reads 0. Bits of ``CONFIG``, ``CTRL``, ``STATUS`` and
+``HEAP_USED`` that no table lists read 0. Writes to read-only or unmapped
+addresses are ignored.
 
 .. list-table:: ``CONFIG`` fields
    :header-rows: 1
@@ -519,7 +520,8 @@ ignored.
    * - 0
      - ``IDLE``
      - The engine holds no key, no command is pending, no clear runs, and
-       the reorder buffer and output register are empty
+       the reorder buffer and output register are empty. A packet whose
+       ``tlast`` has not been accepted can leave ``IDLE`` at 1.
    * - 1
      - ``CLEARING``
      - The clear walk of the bucket table is running
@@ -541,8 +543,13 @@ either of those strobes set writes its byte lanes and is a command.
 The six counters are 32 bits wide and wrap, except ``HEAP_USED``, which is
 the allocator position. They count on ``core_clk``. A read returns the
 value that the counter had in one core cycle between the AR handshake and
-``rvalid``, never a mix of two cycles. Every counter, ``HEAP_USED`` and
-``STATUS.OVERFLOW`` are zeroed by a core reset and by a clear.
+``rvalid``, never a mix of two cycles. A key is counted when it reaches the
+stage that decides it (``PROBE_COUNT`` and ``DROP_COUNT`` after the
+packet's ``tlast`` is accepted, ``BUILD_COUNT`` and ``OVERFLOW_COUNT`` at
+the bucket stage), and a match word one core cycle after its handshake.
+Every count is exact once a ``STATUS`` read has returned ``IDLE`` = 1.
+Every counter, ``HEAP_USED`` and ``STATUS.OVERFLOW`` are zeroed by a core
+reset and by a clear.
 ``BUILD_COUNT`` plus ``OVERFLOW_COUNT`` is the number of well-formed keys
 accepted in the build phase.
 
@@ -562,10 +569,14 @@ The write response of ``CTRL`` or ``KEY_FORMAT`` does not wait for the
 command to be applied. To know that a command is in force, read ``STATUS``
 after the write's B handshake until ``PENDING`` is 0 and, after a clear,
 ``CLEARING`` is also 0. Every read that starts after the B handshake
-returns ``PENDING`` = 1 until the core has started to apply the command.
+returns ``PENDING`` = 1 until step 4 of Commands has loaded the copies or
+started the walk.
 
 While ``ctl_rst_n`` or ``core_rst_n`` is in effect, ``awready``, ``wready``
-and ``arready`` are low.
+and ``arready`` are low. After ``core_rst_n`` falls, the slave can take a
+transfer up to the fourth ``core_clk`` edge, counting the first edge at
+which the reset synchronizer samples the fall as the first. A write taken by then is completed and its command
+is dropped.
 
 
 Commands
@@ -581,7 +592,9 @@ these steps:
 3. It waits until the engine is empty, with no key left in ingress, the
    normalizer, the hasher, the bucket stage, the build writer, dispatch or
    the lanes. Match words that wait in the reorder buffer or the output
-   register can remain, and they still leave in order.
+   register can remain, and they still leave in order. With the reorder
+   buffer full and a probe not yet dispatched, this also waits for
+   ``m_match_tready`` to take words.
 4. It applies the command. The phase and format copies are loaded with the
    values that ``CTRL.PHASE`` and ``KEY_FORMAT`` hold at that moment. A
    clear walks the 256 rows of every bucket bank to make all entries
@@ -595,9 +608,9 @@ Writes that arrive before the core applies them merge. The core applies the
 latest values, and one clear if any of the writes set ``CLEAR``. A write
 of ``CTRL`` with an unchanged ``PHASE`` and ``CLEAR`` = 0, and a write of
 ``KEY_FORMAT`` with its current value, are still commands. They drain the
-engine and change nothing else. A write that arrives while a command is
-being applied (during a clear walk, for example) is a new command and is
-applied after it.
+engine and load both copies as in step 4. A write that arrives while a
+command is being applied (during a clear walk, for example) is a new
+command and is applied after it.
 
 A probe therefore sees every build that was accepted before the change to
 the probe phase, and every key is normalized with the format in force when
@@ -612,16 +625,16 @@ Latency and throughput
 ----------------------
 
 The probe-to-match latency runs from the core clock edge of the handshake
-of a probe's last beat to the first edge at which ``m_match_tvalid`` is high
-with that probe's first match. With an otherwise empty engine and
-``m_match_tready`` held at 1, it is at most 20 core cycles for every key
-length from 1 to 256 bytes.
+of a probe's last beat to the first edge at which ``m_match_tvalid`` is
+sampled high with that probe's first match. With an otherwise empty engine
+and ``m_match_tready`` held at 1, it is at most 20 core cycles for every
+key length from 1 to 256 bytes.
 
-With keys of 1 to 32 bytes, every probe matching, ``s_key_tvalid`` high in
-every cycle and ``m_match_tready`` held at 1, the engine sustains
-min(1.0, 0.225 x ``LANES``) probes per core cycle (0.9 for ``LANES`` = 4).
-The rate is counted as probes accepted over the core cycles from the first
-to the last probe beat.
+With keys of 1 to 32 bytes, every probe with at most one candidate,
+``s_key_tvalid`` high in every cycle and ``m_match_tready`` held at 1, the
+engine sustains min(1.0, 0.225 x ``LANES``) probes per core cycle (0.9
+for ``LANES`` = 4). The rate is counted as probes accepted over the core
+cycles from the first to the last probe beat.
 
 With ``m_match_tready`` low, match words collect in the reorder buffer,
 which holds 32 probes in flight, and ``s_key_tready`` falls once it or the
@@ -750,6 +763,8 @@ either outcome.
        after the reset starts a new packet. A write or read that the
        AXI4-Lite slave had already taken is completed, a command it carried
        is dropped, and a counter read returns either the old count or 0.
+       For a write whose address or data is taken before the core leaves
+       reset and the other after, whether it is a command is free.
    * - ``ctl_rst_n`` alone in mid-traffic
      - As in Resets. Keys and matches flow on. A command written but not
        yet started is dropped, so the phase and format in force are either
