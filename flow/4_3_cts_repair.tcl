@@ -18,6 +18,13 @@ repair_design -slew_margin 10 -cap_margin 10
 hold_clock_cells 1
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 200
 hold_clock_cells 0
+# Let hold repair use the hold buffers
+# Hold repair takes the one buffer with the most delay per area. Among the cells that the flow otherwise uses
+# that is BUFx2, 16 to 19 ps at FF, so an input that needs 25 ps takes two or three. HB4xp67 gives 34 to 38 ps
+# at FF in 70% of the area of two BUFx2. Run K14's detailed route left most of its violations in the squares
+# at the ring input pins and at the south key pins, which held 1,534 and 1,847 hold buffers. The ban on these
+# weak cells is lifted only here, just before the hold repair that ends the session's resizing.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 20} message]} {
   puts "cts: hold repair stopped: $message"
 }

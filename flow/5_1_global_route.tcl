@@ -20,6 +20,10 @@ estimate_parasitics -global_routing
 hold_clock_cells 1
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations 500 -skip_buffer_removal
 hold_clock_cells 0
+
+# Let hold repair use the hold buffers (flow/4_3_cts_repair.tcl says why)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 # Hold is repaired with 5 ps of margin, and then with 15 ps on the paths that lose hold on the routes. Run K11
 # met hold here (+2.47 ps) and missed it by 6.4 ps at FF at sign-off, on 53 ring_in inputs and one lane path;
 # run K6 missed it by 12.8 ps on 66 ring_in and 15 other inputs and 9 ctl_clk to core_clk crossings. The routed
