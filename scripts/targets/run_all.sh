@@ -47,6 +47,12 @@ run_check clock_skew_SS "clock_skew SS: PASS" \
   env TARGET_CORNER=SS openroad -exit -no_init -threads "$threads" scripts/targets/clock_skew.tcl
 run_check clock_skew_FF "clock_skew FF: PASS" \
   env TARGET_CORNER=FF openroad -exit -no_init -threads "$threads" scripts/targets/clock_skew.tcl
+run_check clock_transition_SS "clock_transition SS: PASS" \
+  env TARGET_CORNER=SS openroad -exit -no_init -threads "$threads" scripts/targets/clock_transition.tcl
+run_check clock_transition_TT "clock_transition TT: PASS" \
+  env TARGET_CORNER=TT openroad -exit -no_init -threads "$threads" scripts/targets/clock_transition.tcl
+run_check clock_transition_FF "clock_transition FF: PASS" \
+  env TARGET_CORNER=FF openroad -exit -no_init -threads "$threads" scripts/targets/clock_transition.tcl
 run_check shift_timing_SS "shift_timing SS: PASS" \
   env TARGET_CORNER=SS openroad -exit -no_init -threads "$threads" scripts/targets/shift_timing.tcl
 run_check shift_timing_FF "shift_timing FF: PASS" \

@@ -93,6 +93,17 @@ else
   missed=$((missed + 1))
 fi
 
+# Drive a leaf clock net from a weak buffer
+# The net's name is matched in the check's list of worst pins, which holds names with brackets and dots.
+if make_bad tests/targets_bad/weak_clock.tcl "$work/weak_clock.odb"; then
+  net=$(sed -n 's/^weak_clock: net \([^ ]*\) with .*/\1/p' "$work/weak_clock.odb.log")
+  net_pattern=$(printf '%s' "$net" | sed 's/[][\.*^$+?(){}|]/\\&/g')
+  expect_failure clock_transition "SS clock pins over [0-9.]+ ps" "  net $net_pattern\$" "$work/weak_clock.odb" \
+    env TARGET_CORNER=SS $(openroad_check clock_transition)
+else
+  missed=$((missed + 1))
+fi
+
 # Route a trunk net on M3
 if make_bad tests/targets_bad/low_trunk.tcl "$work/low_trunk.odb"; then
   net=$(sed -n 's/^low_trunk: rerouted \([^ ]*\) on M3.*/\1/p' "$work/low_trunk.odb.log")
