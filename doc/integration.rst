@@ -22,18 +22,19 @@ a header that names the command and the database that wrote it, and
 ``make views VIEW_COMMIT=views`` copies them there once every check has
 passed. The GDS, netlist and SPEF are never committed.
 
-The committed abstract, timing models and pin map come from run K11
-(``runs/26_run_k11_route.rst``): run K11's detailed route after the routed
-repair stage of 597d840 (threshold voltage swaps only, so every wire stays
-as routed), filled and streamed, committed at 1cf9058. That database is not
-signed off, and its misses are listed in ``signoff/pending``. ``make views``
-on it built and read back every view and passed the SS, TT and FF
-comparisons with the block's own timing (largest differences -8.06 ps at SS
-and -5.00 ps at TT on the clock-to-output of ``m_match_tdata[3]``, 14.00 ps
-of 690.5 ps at FF on that of ``scan_out[2]``, within the 4% allowed), and the
-abstract, the timing models and the pin map were copied into ``views/`` and
-``doc/pin_map.rst``. The abstract and pin map are the same as those of run
-Hr, whose pins and outline are the same.
+The committed abstract, timing models and pin map come from run L
+(``runs/28_run_l.rst``): the layout of the RTL of 8f05def, its detailed
+route after the routed repair stage of 752879e (threshold voltage swaps
+only, so every wire stays as routed), filled and streamed, committed at
+dbe0818. That database is not signed off, and its misses are listed in
+``signoff/pending``. ``make views`` on it built and read back every view.
+The SS and TT models passed the comparison with the block's own timing. The
+FF model failed it on the clock-to-output of 19 ``ring_out`` ports, which
+the model gives 4.03 to 4.35% later than the block's timing (up to 8.35 ps
+on 192.16 ps), against the 4% allowed, so a hold check at the top on paths
+from ``ring_out`` is optimistic by up to that much on this model. The
+abstract and pin map are the same as those of runs Hr and K11, whose pins
+and outline are the same.
 
 .. list-table::
    :header-rows: 1
@@ -201,10 +202,20 @@ Clocks
      - Asynchronous to both, shared with the ring's neighbours
 
 The block times every path between ``core_clk`` and ``ctl_clk`` as
-synchronous, in one core period, and its own ``ctl_clk`` tree matches the
-``core_clk`` insertion delay within 30 ps. Any skew that the chip adds
-between the two pins therefore comes out of those paths, and the chip's
-clock plan must keep it small. In the ``shift`` mode all three clock pins
+synchronous, in one core period, and balances its own ``ctl_clk`` tree to
+the ``core_clk`` insertion delay. On run L that tree arrives 42.2 ps early
+at SS and 43.3 ps early at FF, against a target of 30 ps (listed in the
+README's open items). Any skew that the chip adds between the two pins comes
+out of those paths, and the delivered timing models carry no path between
+the two clock pins, so a chip-level run cannot see it. On the extraction of
+run L's sign-off run at dbe0818 (``runs/28_run_l.rst``), the worst paths
+between the two clocks have these slacks: from ``core_clk`` to ``ctl_clk``
+58.1 ps of setup at SS and 48.7 ps of hold at FF, and from ``ctl_clk`` to
+``core_clk`` 165.3 ps of setup at SS and 0.2 ps of hold at FF
+(``u_csr.ctl_format[11]`` into the core's copy of the format). At the block's pins ``ctl_clk`` can
+therefore come at most 48.7 ps after ``core_clk`` and at most 0.2 ps before
+it, so the chip's clock plan must deliver it at the same time as
+``core_clk`` or up to 48.7 ps later. In the ``shift`` mode all three clock pins
 take one tester clock at 200 MHz. The shift constraints call it
 ``scan_clk`` at ``core_clk`` and ``ctl_clk`` and ``scan_ring_clk`` at
 ``ring_clk``, with the same waveform, so that the ring ports' shift budgets
@@ -212,8 +223,8 @@ count from the ring registers' own arrival, as in ``func``.
 
 The timing models carry each clock pin's insertion delay, from the pin to
 the block's registers and macros, as its earliest and latest clock tree
-path. ``make chip-grade`` read them from run K11's models at 1cf9058
-(``runs/26_run_k11_route.rst``):
+path. ``tests/chip_grade/run.sh`` read them from run L's models at dbe0818
+(``runs/28_run_l.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -223,17 +234,17 @@ path. ``make chip-grade`` read them from run K11's models at 1cf9058
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 473.5 to 678.5
-     - 348.3 to 507.4
-     - 275.5 to 410.2
+     - 489.8 to 672.2
+     - 366.2 to 502.6
+     - 293.0 to 406.5
    * - ``ctl_clk``
-     - 471.0 to 599.2
-     - 344.1 to 433.6
-     - 270.0 to 337.0
+     - 454.7 to 599.5
+     - 331.8 to 433.6
+     - 260.0 to 336.6
    * - ``ring_clk``
-     - 190.0 to 288.2
-     - 144.9 to 212.2
-     - 119.3 to 172.9
+     - 194.1 to 294.1
+     - 147.9 to 217.6
+     - 121.6 to 174.4
 
 The spread within each pin's range is the block's own skew with the macro
 clock pins counted, which is over the 80 ps target at SS and listed in
