@@ -17,3 +17,6 @@ place_D,3_2_detail_place,-47.8,-137,not run,not run,not run,41708,11_placement_t
 cts_repair_D,4_3_cts_repair,-98.7,-3156,-54.5,not run,not run,43332,11_placement_timing.rst
 global_route_D,5_1_global_route,-125.3,-12525,-80.6,0,not run,43332,11_placement_timing.rst
 route_signoff_B,6_final,-353.3,-40820,-197.4,0,0,43262,12_route_signoff.rst
+grt_L,5_1_global_route,-90.65,-6782,2.93,0,not run,43669,28_run_l.rst
+grt_M,5_1_global_route,-83.67,-1492,3.05,0,not run,43955,28_run_l.rst
+route_L,6_final,-66.5,-884,0.07,0,0,not read,28_run_l.rst
