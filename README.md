@@ -89,10 +89,10 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 ## Open items
 
 - Sign-off: run L (the layout of the RTL of 8f05def) has the L sign-off at dbe0818 on every layout group (SIGNOFF FAIL: setup, the clock pins at TT, and the open transitions; hold, static drop, DRC, LVS and routing pass), and no full run with `--record` from a clean checkout, which is next. Run K11's sign-off at 1cf9058 is the last full one, on the RTL before 8f05def. Release 1.0 (be7a837) stays released, not signed off.
-- Setup: -66.5 ps at SS on 32 endpoints (L sign-off), 31 of them clock gate enables: the lane slot data gates and their split copies, the lane pipe gates, the hasher's key and held gates, the bucket lookup gate and two event counter gates. A gate's clock pin leads its registers by the gate's own subtree, so an enable path has that much less than a cycle; the routed repair has no flavor left to swap there. Run L's global route put three hold buffers on `m_match_tready` into 107 output and skid registers (-90.65 ps, TNS -6.78 ns), which the routed repair mended by swaps; the variant with `BUFx2` for functional hold (run L's record) kept those paths at -16.6 ps but crowded the two pin squares as run K14 did. The worst path was -89.7 ps already after the tree's repair, so the enable paths need a change of the tree or of the RTL, not of the hold buffers.
+- Setup: -66.5 ps at SS on 32 endpoints (L sign-off), 31 of them clock gate enables: the lane slot data gates and their split copies, the lane pipe gates, the hasher's key and held gates, the bucket lookup gate and two event counter gates. A gate's clock pin leads its registers by the gate's own subtree, so an enable path has that much less than a cycle; the routed repair has no flavor left to swap there. Run L's hold repairs put three hold buffers on the paths from `m_match_tready` into 107 output and skid registers (-90.65 ps and a TNS of -6.78 ns at global route), which the routed repair mended by swaps; the variant with `BUFx2` for functional hold (run L's record) kept those paths at -16.6 ps but crowded the two pin squares as run K14 did. The worst path was -89.7 ps already after the tree's repair, so the enable paths need a change of the tree or of the RTL, not of the hold buffers.
 - Signal transitions: 583 pins over 75 ps at SS, 289 at TT and 268 at FF (L sign-off), worst 149.9 ps on `place65354/A`, against run K11's 2,834 at SS. The routed repair swapped 570 of the 662 drivers of the 1,118 pins over the limit on run L's extraction.
 - Clock transitions: the project's `clock_transition` script holds every pin of every clock net to 45 ps. On run L, routed: 258 pins over at SS on 72 nets (worst 111.6 ps), 137 at TT and 96 at FF (105.1 ps), 29, 3 and 3 of them register or macro clock pins; listed in `signoff/pending`. The worst nets are `ring_clk`'s leaf feed (one `BUFx12` driving 16 leaf buffers about 85 um away) and a lane beat gate's net that feeds a far leaf split buffer (runs K14 and K15 in `runs/27_run_k14.rst`). Sign-off's `clocks` check, on register clock pins at TT, fails on 3 of 14,423 pins at up to 88.8 ps (`u_normalize.beat_data[162]`).
-- Clock skew: `core_clk` 70.1 ps at SS at the registers, 80.2 ps with the macro pins (target 80 ps); `ctl_clk`'s insertion is 42.2 ps under `core_clk`'s at SS and 43.3 ps at FF (target within 30 ps). The global route stage balances `core_clk`'s gate branches again, which moved its mean, but not `ctl_clk`'s tree. The integration notes give the skew between the two clock pins that the sign-off slack allows (`ctl_clk` from 0.2 ps early to 48.7 ps late). The port register window (50 ps from the mean) passes in the L sign-off.
+- Clock skew: `core_clk` 70.1 ps at SS at the registers, 80.2 ps with the macro pins (target 80 ps); `ctl_clk`'s insertion is 42.2 ps under `core_clk`'s at SS and 43.3 ps at FF (target within 30 ps). The global route stage balances `core_clk`'s gate branches again on its own parasitics, but does not bring `ctl_clk`'s tree back to their mean (`flow/clock_rebalance.tcl` handles `core_clk` only). The integration notes give the skew between the two clock pins that the sign-off slack allows (`ctl_clk` from 0.2 ps early to 48.7 ps late). The port register window (50 ps from the mean) passes in the L sign-off.
 - Hand-off views: the FF model's clock to output on 19 `ring_out` ports is 4.03 to 4.35% later than the block's timing, against the comparison's 4%, so `make views` fails (the models are committed as built, dbe0818).
 - Probe rate with two candidates: probes whose key shares bank, row, tag and length with two stored keys, one of them the match, run at 0.645 to 0.655 probes per cycle with four lanes (0.50 with three), under the 0.9 (0.675) of the requirements. The interface states the rate for probes with at most one candidate. Measured by simulation of the RTL of 8f05def outside the bench, with 400 such pairs; not in the bench, and not diagnosed.
 - Coverage: two branches of `rtl/hje_control.sv` (the hold branches of the event counters and the sticky overflow) are reached only with the scan test enable, since their gates open only for an event, a clear start or the reset.
