@@ -261,3 +261,15 @@ the endpoint tables do not show it.
 
 So ``ctl_clk`` may reach the block's pin at most 48.7 ps after ``core_clk`` and at most 0.2 ps before it, which
 the integration notes now state.
+
+Full sign-off with ``--record``
+-------------------------------
+
+A clean clone of 0ff6c83, its ``build/`` a link to an empty cache folder into which run L's flow folder and
+the views built from it were copied, then::
+
+  signoff run signoff/hje.toml -D flow=build/flowL -j 10 --record --out build/signoff/hje
+
+gave SIGNOFF OPEN (26 passed; open slack, clocks and electrical, every failure on the pending list) in 3,659 s, with the figures of the run above and the function groups, and renewed
+``runs/signoff.csv``. The views were copied rather than rebuilt by ``make views``, and the target scripts and
+the scan shift simulation are those above.

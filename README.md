@@ -9,8 +9,9 @@ that tests of the bench found (specification, section RTL freeze), and run L is 
 detailed route clean after 9 passes (1:56 for the stage against run K11's 3:06), the routed repair by flavor
 swaps, fill and GDS. Its views are committed (dbe0818). The sign-off command ran on run L's folder from the
 working checkout at dbe0818 with every group but the function groups (run at edfc943 on the same RTL, all
-passing), `rebuilt` and `record`: SIGNOFF FAIL, 18 passed; failed slack (setup -66.5 ps), clocks (3 register clock pins at TT) and goals (an artifact of `--only`: the bench figures come from the function groups); open electrical (583 pins at SS); ir, hold and the port register window pass, and ir and clocks also failed on pending rows under which nothing failed any more, which are removed. `rebuilt` passed in a run of its own on the committed views. It has no full sign-off with `--record` from a clean checkout,
-so `runs/signoff.csv` has no row for it. The last full sign-off, of the RTL before 8f05def, is run K11's at
+passing), `rebuilt` and `record`: SIGNOFF FAIL, 18 passed; failed slack (setup -66.5 ps), clocks (3 register clock pins at TT) and goals (an artifact of `--only`: the bench figures come from the function groups); open electrical (583 pins at SS); ir, hold and the port register window pass, and ir and clocks also failed on pending rows under which nothing failed any more, which are removed. `rebuilt` passed in a run of its own on the committed views. The full sign-off with `--record` then ran from a clean clone of 0ff6c83, its `build/` empty apart from run L's
+flow folder and built views copied in (`signoff run signoff/hje.toml -D flow=build/flowL -j 10 --record`): SIGNOFF OPEN (26 passed; open slack, clocks and electrical, every failure on the pending list) in 3,659 s,
+and `runs/signoff.csv` holds its figures. The last full sign-off of the RTL before 8f05def is run K11's at
 1cf9058 (`runs/26_run_k11_route.rst`): SIGNOFF FAIL in 8,947 s, with the static drop on VDD (1.0039%) new
 there. RTL was frozen at 2782c63 and changed four times since (specification, section RTL freeze). The outline
 is 390.96 x 195.48 um (core).
@@ -88,7 +89,7 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 ## Open items
 
-- Sign-off: run L (the layout of the RTL of 8f05def) has the L sign-off at dbe0818 on every layout group (SIGNOFF FAIL: setup, the clock pins at TT, and the open transitions; hold, static drop, DRC, LVS and routing pass), and no full run with `--record` from a clean checkout, which is next. Run K11's sign-off at 1cf9058 is the last full one, on the RTL before 8f05def. Release 1.0 (be7a837) stays released, not signed off.
+- Sign-off: run L (the layout of the RTL of 8f05def) has the L sign-off at dbe0818 on every layout group (SIGNOFF FAIL: setup, the clock pins at TT, and the open transitions; hold, static drop, DRC, LVS and routing pass), and the full run with `--record` from a clean clone of 0ff6c83 gave SIGNOFF OPEN (26 passed; open slack, clocks and electrical, every failure on the pending list) (`runs/28_run_l.rst`). Run K11's sign-off at 1cf9058 is the last full one, on the RTL before 8f05def. Release 1.0 (be7a837) stays released, not signed off.
 - Setup: -66.5 ps at SS on 32 endpoints (L sign-off), 31 of them clock gate enables: the lane slot data gates and their split copies, the lane pipe gates, the hasher's key and held gates, the bucket lookup gate and two event counter gates. A gate's clock pin leads its registers by the gate's own subtree, so an enable path has that much less than a cycle; the routed repair has no flavor left to swap there. Run L's hold repairs put three hold buffers on the paths from `m_match_tready` into 107 output and skid registers (-90.65 ps and a TNS of -6.78 ns at global route), which the routed repair mended by swaps; the variant with `BUFx2` for functional hold (run L's record) kept those paths at -16.6 ps but crowded the two pin squares as run K14 did. The worst path was -89.7 ps already after the tree's repair, so the enable paths need a change of the tree or of the RTL, not of the hold buffers.
 - Signal transitions: 583 pins over 75 ps at SS, 289 at TT and 268 at FF (L sign-off), worst 149.9 ps on `place65354/A`, against run K11's 2,834 at SS. The routed repair swapped 570 of the 662 drivers of the 1,118 pins over the limit on run L's extraction.
 - Clock transitions: the project's `clock_transition` script holds every pin of every clock net to 45 ps. On run L, routed: 258 pins over at SS on 72 nets (worst 111.6 ps), 137 at TT and 96 at FF (105.1 ps), 29, 3 and 3 of them register or macro clock pins; listed in `signoff/pending`. The worst nets are `ring_clk`'s leaf feed (one `BUFx12` driving 16 leaf buffers about 85 um away) and a lane beat gate's net that feeds a far leaf split buffer (runs K14 and K15 in `runs/27_run_k14.rst`). Sign-off's `clocks` check, on register clock pins at TT, fails on 3 of 14,423 pins at up to 88.8 ps (`u_normalize.beat_data[162]`).

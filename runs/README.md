@@ -50,7 +50,7 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | grt-K15 | 0e4f81a (branch k15) | run K14 with far leaf split buffers fed by a buffer of their own; not routed | -27.44 (global route) | -0.40 | +1.76 | none | | 43,829 design area, 57% | [run K14](27_run_k14.rst) |
 | grt-L | 8f05def (flow 752879e) | global route, from an empty folder: hold repair with `HB4xp67` in the tree repair and at global route | -90.65 (global route) | -6.78 | +2.93 | none | | 43,669 design area, 57% | [run L](28_run_l.rst) |
 | grt-M | 8f05def (run L's tree, tree repair and global route variants outside the flow) | global route: functional hold with `BUFx2`, scan links and ring inputs with `HB4xp67`; not routed | -83.67 (global route) | -1.49 | +3.05 | none | | 43,955 design area, 58% | [run L](28_run_l.rst) |
-| route-L | 8f05def (flow 752879e, views dbe0818) | detailed route, routed repair, fill, GDS, views; sign-off command on every layout group (L sign-off) | -66.5 (sign-off, SS) | -0.88 | +0.07 (FF) | none | 0 router violations after 9 passes (1:48:11, 39.5 GB peak) | 57.1% | [run L](28_run_l.rst) |
+| route-L | 8f05def (flow 752879e, views dbe0818) | detailed route, routed repair, fill, GDS, views; sign-off command on every layout group (L sign-off), then the full run with `--record` from a clean clone of 0ff6c83: SIGNOFF OPEN, 26 passed | -66.5 (sign-off, SS) | -0.88 | +0.07 (FF) | none | 0 router violations after 9 passes (1:48:11, 39.5 GB peak) | 57.1% | [run L](28_run_l.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
