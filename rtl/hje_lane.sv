@@ -1,7 +1,8 @@
 // Compare lane
 
 module hje_lane #(
-  parameter int STAGE_LATENCY = 2
+  parameter int STAGE_LATENCY = 2,
+  parameter int RESULT_PLACES = 4
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -80,11 +81,6 @@ module hje_lane #(
   logic [3:0]         step_stage_request;
   logic [1:0]         step_select;
   logic               last_after_step;
-  logic [2:0]         result_claim;
-  logic               queue_claim;
-  logic               queue_full;
-  logic               space_if_granted;
-  logic               space_if_not;
   logic               result_space;
   logic               fetch_clk;
 
@@ -134,18 +130,27 @@ module hje_lane #(
   logic               result_push;
   logic               compare_done;
   logic               result_pop;
+  logic               result_open;
   logic [4:0]         new_tag;
   logic [63:0]        new_data;
-  logic               waiting_valid;
-  logic [4:0]         waiting_tag;
-  logic               waiting_match;
-  logic               waiting_index;
-  logic               waiting_done;
-  logic [63:0]        waiting_data;
+  logic [2:0]         claim_count;
+  logic [2:0]         claim_kept;
+  logic [2:0]         claim_next;
+  logic               claim_drop;
+  logic [1:0]         waiting_head;
+  logic [1:0]         waiting_tail;
+  logic [2:0]         waiting_count;
+  logic               waiting_any;
+  logic               waiting_push;
+  logic               waiting_pop;
+  logic [RESULT_PLACES-2:0][4:0]  waiting_tag;
+  logic [RESULT_PLACES-2:0]       waiting_match;
+  logic [RESULT_PLACES-2:0]       waiting_index;
+  logic [RESULT_PLACES-2:0]       waiting_done;
+  logic [RESULT_PLACES-2:0][63:0] waiting_data;
   logic               result_load;
   logic               queue_clk;
   logic               result_clk;
-  logic               waiting_clk;
 
   // Slot descriptor reset
   // The descriptor gates take the reset from this register and not from the core reset tree. Their gate
@@ -496,11 +501,74 @@ module hje_lane #(
   assign result_pop = result_valid & result_ready;
   assign new_tag = slot_tag[compare_slot];
   assign new_data = {slot_row_id[compare_slot], build_row_id};
-
-  // Open the queue gates on every last segment, matched or not, to keep the
-  // compare result off the gate enables. No last segment can arrive while the
-  // waiting place is full, so a load without a push changes no valid result.
   assign compare_done = compare_valid & compare_last;
+
+  // Request a last segment only while a queue place is left for it, because the read pipeline cannot
+  // stall. Each last segment claims a place from its grant until it compares without a result or its
+  // result leaves. The count and the space flag are registers, to keep them off the bank arbiters, and
+  // the flag takes a pop into account one cycle late.
+  assign claim_drop = compare_done & ~result_push;
+  assign claim_kept = claim_count - {2'd0, claim_drop};
+
+  always_comb begin
+    case ({heap_read_grant & fetch_last, result_pop})
+      2'b10:   claim_next = claim_kept + 3'd1;
+      2'b01:   claim_next = claim_kept - 3'd1;
+      default: claim_next = claim_kept;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claim_count <= '0;
+      result_space <= 1'b1;
+    end else begin
+      claim_count <= claim_next;
+      if (heap_read_grant & fetch_last) begin
+        result_space <= claim_kept < 3'(RESULT_PLACES - 1);
+      end else begin
+        result_space <= claim_kept < 3'(RESULT_PLACES);
+      end
+    end
+  end
+
+  // Hold results behind the output place in order. The tail entry takes every last segment and the
+  // tail moves on only for a result, to keep the compare result off the entry gates. The claims keep
+  // the tail entry free whenever a last segment compares.
+  assign waiting_any = waiting_count != '0;
+  assign result_open = result_pop | ~result_valid;
+  assign waiting_push = result_push & (waiting_any | ~result_open);
+  assign waiting_pop = result_open & waiting_any;
+
+  for (genvar w = 0; w < RESULT_PLACES - 1; w++) begin : g_waiting
+    logic        entry_clk;
+    logic [4:0]  tag;
+    logic        match;
+    logic        index;
+    logic        done;
+    logic [63:0] data;
+
+    hje_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((compare_done & (waiting_tail == 2'(w))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tag <= new_tag;
+      match <= candidate_ok;
+      index <= has_match;
+      done <= compare_probe_last;
+      data <= new_data;
+    end
+
+    assign waiting_tag[w] = tag;
+    assign waiting_match[w] = match;
+    assign waiting_index[w] = index;
+    assign waiting_done[w] = done;
+    assign waiting_data[w] = data;
+  end
 
   hje_clock_gate u_queue_gate (
     .clk         (clk),
@@ -509,43 +577,28 @@ module hje_lane #(
     .gated_clk   (queue_clk)
   );
 
-  // Request a last segment only while one of the two queue places is unclaimed
-  // by the results on their way. The flag is registered to keep it off the bank
-  // arbiters, and takes a pop into account one cycle late. It updates every
-  // cycle, so it has no clock gate.
-  assign result_claim = {request_valid & request_last, read_valid & read_last, queue_claim};
-  assign queue_claim = result_valid | (compare_valid & compare_last);
-  assign queue_full = waiting_valid | (result_valid & compare_valid & compare_last);
-  assign space_if_not = ~queue_full & ~((result_claim[0] & (|result_claim[2:1])) | (result_claim[1] & result_claim[2]));
-  assign space_if_granted = ~queue_full & ~(|result_claim);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      result_space <= 1'b1;
-    end else if (heap_read_grant & fetch_last) begin
-      result_space <= space_if_granted;
-    end else begin
-      result_space <= space_if_not;
-    end
-  end
-
   always_ff @(posedge queue_clk) begin
     if (rst) begin
       result_valid <= 1'b0;
-      waiting_valid <= 1'b0;
+      waiting_head <= '0;
+      waiting_tail <= '0;
+      waiting_count <= '0;
     end else begin
-      if (result_pop | ~result_valid) begin
-        result_valid <= waiting_valid | result_push;
-        waiting_valid <= 1'b0;
-      end else begin
-        waiting_valid <= result_push;
+      if (result_open) begin
+        result_valid <= waiting_any | result_push;
       end
+      if (waiting_pop) begin
+        waiting_head <= (waiting_head == 2'(RESULT_PLACES - 2)) ? 2'd0 : waiting_head + 2'd1;
+      end
+      if (waiting_push) begin
+        waiting_tail <= (waiting_tail == 2'(RESULT_PLACES - 2)) ? 2'd0 : waiting_tail + 2'd1;
+      end
+      waiting_count <= waiting_count + {1'b0, waiting_push} - {1'b0, waiting_pop};
     end
   end
 
-  // Keep the handshake off the data pins, because the ready comes late from the
-  // reorder buffer. The second place takes every push and is read only when valid.
-  assign result_load = (result_pop | ~result_valid) & (waiting_valid | compare_done);
+  // Keep the handshake off the data pins, because the ready comes late from the reorder buffer
+  assign result_load = result_open & (waiting_any | compare_done);
 
   hje_clock_gate u_result_gate (
     .clk         (clk),
@@ -555,26 +608,11 @@ module hje_lane #(
   );
 
   always_ff @(posedge result_clk) begin
-    result_tag <= waiting_valid ? waiting_tag : new_tag;
-    result_match <= waiting_valid ? waiting_match : candidate_ok;
-    result_index <= waiting_valid ? waiting_index : has_match;
-    result_done <= waiting_valid ? waiting_done : compare_probe_last;
-    result_data <= waiting_valid ? waiting_data : new_data;
-  end
-
-  hje_clock_gate u_waiting_gate (
-    .clk         (clk),
-    .enable      (compare_done | rst),
-    .test_enable (scan_en),
-    .gated_clk   (waiting_clk)
-  );
-
-  always_ff @(posedge waiting_clk) begin
-    waiting_tag <= new_tag;
-    waiting_match <= candidate_ok;
-    waiting_index <= has_match;
-    waiting_done <= compare_probe_last;
-    waiting_data <= new_data;
+    result_tag <= waiting_any ? waiting_tag[waiting_head] : new_tag;
+    result_match <= waiting_any ? waiting_match[waiting_head] : candidate_ok;
+    result_index <= waiting_any ? waiting_index[waiting_head] : has_match;
+    result_done <= waiting_any ? waiting_done[waiting_head] : compare_probe_last;
+    result_data <= waiting_any ? waiting_data[waiting_head] : new_data;
   end
 
   assign lane_idle = ~|slot_valid & ~result_valid;

@@ -29,6 +29,7 @@ module hje_tb;
   localparam int OP_POLL       = 22;
   localparam int OP_CORE_XFER  = 23;
   localparam int OP_HELD_B     = 24;
+  localparam int OP_RATE_CHECK = 25;
 
   localparam logic [7:0] KEY_RATE      = 8'h01;
   localparam logic [7:0] KEY_LATENCY   = 8'h02;
@@ -1240,6 +1241,27 @@ module hje_tb;
       fail($sformatf("probe-to-match latency %0d cycles, above %0d", latency_worst, LATENCY_MAX));
   endtask
 
+  // Restart the count at the end, because a later check or the workload figures must count only their own probes
+  task automatic run_rate_check();
+    int lanes;
+    real rate;
+    real limit;
+    wait_key_queue();
+    run_config(lanes);
+    if (rate_packets == 0)
+      fail("no probes counted for the rate check");
+    rate = real'(rate_packets) / real'(rate_last - rate_first + 1);
+    limit = LANE_RATE * lanes < 1.0 ? LANE_RATE * lanes : 1.0;
+    $display("rate: %0.4f probes per cycle, %0d probes in %0d cycles, %0d lanes, limit %0.3f",
+             rate, rate_packets, rate_last - rate_first + 1, lanes, limit);
+    $fflush();
+    if (rate < limit - 1e-9)
+      fail($sformatf("%0.4f probes per cycle, below %0.3f for %0d lanes", rate, limit, lanes));
+    rate_first = -1;
+    rate_last = -1;
+    rate_packets = 0;
+  endtask
+
   task automatic load_case();
     string base;
     bit found;
@@ -1505,6 +1527,8 @@ module hje_tb;
           run_test_mode(a[0]);
         OP_FIGURES:
           run_figures();
+        OP_RATE_CHECK:
+          run_rate_check();
         OP_COUNT_READ:
           run_count_reads(addr, int'(a), int'(b), int'(c));
         OP_SPLIT: begin
