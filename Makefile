@@ -157,14 +157,15 @@ ci-flow:
 # Test command of continuous integration
 # Each sign-off run gets its own folder, because a run empties the folder that it writes. The function groups,
 # which read only the RTL, the bench and the model, run beside the flow to global placement, and the target
-# fails if either fails. The twelve bench runs are made once, by the bench group.
+# fails if either fails. The twelve four-lane bench runs are made once, by the bench group, and the script
+# makes the two three-lane runs.
 ci:
 	mkdir -p build/ci
 	signoff run signoff/hje.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function \
 	  > build/ci/function.log 2>&1 & function_pid=$$!; \
 	status=0; \
 	$(MAKE) ci-flow || status=1; \
-	BENCH_MODEL_ONLY=1 bash tests/run_bench.sh || status=1; \
+	BENCH_THREE_LANES_ONLY=1 BENCH_OUT=build/ci/bench bash tests/run_bench.sh || status=1; \
 	bash tests/reset_x/run.sh || status=1; \
 	bash tests/vt_swap_bad/run.sh || status=1; \
 	wait $$function_pid || status=1; \

@@ -630,7 +630,7 @@ sampled high with that probe's first match. With an otherwise empty engine
 and ``m_match_tready`` held at 1, it is at most 20 core cycles for every
 key length from 1 to 256 bytes.
 
-With keys of 1 to 32 bytes, every probe with at most one candidate,
+With keys of 1 to 32 bytes, every probe matching at most one stored key,
 ``s_key_tvalid`` high in every cycle and ``m_match_tready`` held at 1, the
 engine sustains min(1.0, 0.225 x ``LANES``) probes per core cycle (0.9
 for ``LANES`` = 4). The rate is counted as probes accepted over the core

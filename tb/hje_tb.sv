@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module hje_tb;
+module hje_tb #(
+  parameter int LANES = 4
+);
 
   // Operation codes of the case files
   localparam int OP_KEY        = 1;
@@ -110,7 +112,9 @@ module hje_tb;
   logic         scan_en;
   logic         test_mode;
 
-  hje dut (
+  hje #(
+    .LANES (LANES)
+  ) dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ctl_clk        (ctl_clk),

@@ -27,10 +27,11 @@ python3 tests/gen_cases.py --check > "$out/gen_cases.log" 2>&1 || {
   exit 1
 }
 
-# In CI the twelve runs are made by the sign-off command's bench group, so only the model and cases are checked here
-if [ "${BENCH_MODEL_ONLY:-0}" = 1 ]; then
-  echo "run_bench: model and cases checked; the bench runs are left to signoff --only bench"
-  exit 0
+# In CI the twelve four-lane runs are made by the sign-off command's bench group, so only the three-lane runs are made here
+four_lanes=1
+if [ "${BENCH_THREE_LANES_ONLY:-0}" = 1 ]; then
+  echo "run_bench: model and cases checked; the four-lane runs are left to signoff --only bench"
+  four_lanes=0
 fi
 
 # Take the core clock period from the design description, as sign-off does
@@ -44,34 +45,55 @@ if [ ! -f rtl/hje.sv ]; then
   echo "run_bench: rtl/hje.sv is missing"
   exit 1
 fi
-echo "run_bench: building with Verilator (${#sources[@]} design files)"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-     --top-module hje_tb -j "$(nproc)" --Mdir "$out/obj" -o hje_tb \
-     "${sources[@]}" tb/hje_tb.sv > "$out/build.log" 2>&1; then
-  grep -E '^%Error' "$out/build.log" | head -20
-  echo "run_bench: build failed, see $out/build.log"
-  exit 1
-fi
+# Build the bench for each lane count
+build() {
+  local lanes=$1 obj=$2
+  echo "run_bench: building with Verilator (${#sources[@]} design files, LANES = $lanes)"
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+       --top-module hje_tb -GLANES="$lanes" -j "$(nproc)" --Mdir "$obj" -o hje_tb \
+       "${sources[@]}" tb/hje_tb.sv > "$obj.log" 2>&1; then
+    grep -E '^%Error' "$obj.log" | head -20
+    echo "run_bench: build failed, see $obj.log"
+    exit 1
+  fi
+}
 
 passed=0
 failed=0
-for run in "${runs[@]}"; do
-  log="$out/logs/$run.log"
+
+# Run one case and judge it by its last line
+run_case() {
+  local binary=$1 run=$2 label=$3
+  local log="$out/logs/$label.log"
+  local start status seconds last reason
   start=$(date +%s.%N)
   status=0
-  timeout "$run_seconds" "$out/obj/hje_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1 || status=$?
+  timeout "$run_seconds" "$binary" "+test=$run" "+period_ns=$period" > "$log" 2>&1 || status=$?
   seconds=$(python3 -c "import time; print(f'{time.time() - $start:.1f}')")
   last=$(grep -v '^- ' "$log" | tail -n 1 || true)
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
-    echo "run_bench: $run PASS (${seconds} s)"
+    echo "run_bench: $label PASS (${seconds} s)"
   else
     failed=$((failed + 1))
     reason=$(grep -m 1 'BENCH FAIL' "$log" || true)
     [ -n "$reason" ] || reason="exit status $status, last line: $last"
-    echo "run_bench: $run FAIL (${seconds} s) $reason"
+    echo "run_bench: $label FAIL (${seconds} s) $reason"
   fi
-  grep '^FIGURE ' "$log" | sed 's/^/run_bench:   /' || true
+  grep -E '^(FIGURE |rate: )' "$log" | sed 's/^/run_bench:   /' || true
+}
+
+if [ "$four_lanes" = 1 ]; then
+  build 4 "$out/obj"
+  for run in "${runs[@]}"; do
+    run_case "$out/obj/hje_tb" "$run" "$run"
+  done
+fi
+
+# Repeat the rate runs with three lanes, whose limit is 0.675 probes per cycle
+build 3 "$out/obj3"
+for run in workload same_bucket; do
+  run_case "$out/obj3/hje_tb" "$run" "$run.lanes3"
 done
 
 echo "$passed passed, $failed failed"

@@ -24,11 +24,11 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Probe throughput, keys up to 32 bytes | at least min(1.0, 0.225 x LANES) = 0.9 probes per cycle | 1.0 probes per cycle; 0.645 to 0.655 when every probe has two candidates (simulation outside the bench, see the open items) | edfc943, `signoff --only lock,design,bench,coverage,mutants`, run `workload` |
-| Probe-to-match latency, no contention | at most 20 core cycles | 19 cycles (8-beat probe) | edfc943, same run |
-| Bench runs | 12 of 12 pass | 12 of 12 (17 of 17 bench items), with the merged command, held B response and core reset sweep checks | edfc943, `signoff --only lock,design,bench,coverage,mutants` and `tests/run_bench.sh` |
-| Coverage | 90% of lines and branches | 758 of 758 lines, 265 of 267 branches (the two left are the hold branches of the event counters and the sticky overflow, whose gates now open only for an event, a clear start or the reset, so only the scan test enable reaches them) | edfc943, same run |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 on the first draw (survivor 16, as before); on the RTL before 8f05def, 27 of 30, 20 of 20 on the second draw (survivors 2, 10, 14; see `runs/mutants.rst`) | edfc943, same run; d098dd9, `--seed 2` |
+| Probe throughput, keys up to 32 bytes | at least min(1.0, 0.225 x LANES) = 0.9 probes per cycle | 1.0 probes per cycle (run `workload`); 0.9659 when every probe has two candidates and gives one match word (run `same_bucket`, which fails below the limit) | dbe62aa, `signoff --only lock,design,bench,coverage,mutants` |
+| Probe-to-match latency, no contention | at most 20 core cycles | 19 cycles (8-beat probe) | dbe62aa, same run |
+| Bench runs | 12 of 12 pass | 12 of 12 (17 of 17 bench items), with the merged command, held B response, core reset sweep and two-candidate rate checks | dbe62aa, `signoff --only lock,design,bench,coverage,mutants` and `tests/run_bench.sh` |
+| Coverage | 90% of lines and branches | 770 of 770 lines, 277 of 279 branches (the two left are the hold branches of the event counters and the sticky overflow, whose gates now open only for an event, a clear start or the reset, so only the scan test enable reaches them) | dbe62aa, same run |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 on the first draw (survivor 16, as before); on the RTL before 8f05def, 27 of 30, 20 of 20 on the second draw (survivors 2, 10, 14; see `runs/mutants.rst`) | dbe62aa, same run; d098dd9, `--seed 2` |
 | Placed instances | about 50,000 | 98,372 standard cells in run L's routed design (its routed repair's count, taps, end caps and fillers not counted); 52,000 cells after synthesis, 95,856 after the tree and its repair (run H) | 752879e, run L; 2a937b7 and 58be8c0, run H |
 | Setup at SS, `func`, derated, placed | within about 5% of the period | -14.49 ps with ideal clocks after placement (run H, 1.4%); -2.86 ps (run G) | 58be8c0, run H; aa85b44, run G |
 | Setup at SS, `func`, derated | slack not negative | -66.5 ps routed, 32 of 17,934 endpoints, -0.88 ns in all, 31 of them clock gate enables (worst `g_lane[1].u_lane.g_slot[1].valid` to `g_lane[3].u_lane.g_slot[0].u_data_gate.u_icg/ENA`; L sign-off); -36.3 ps on 8 endpoints (K11 sign-off); -15.8 ps (release run of run J) | dbe0818, L sign-off, sign-off `slack`; 1cf9058, K11 sign-off |
@@ -56,8 +56,8 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the flow through global placement with its checks, the model and case checks, the four-state reset simulation, the routed repair's checks on bad inputs, the sign-off groups lock, design, bench, coverage and mutants (beside the flow), and the early sign-off check on the placed database |
-| `bash tests/run_bench.sh` | The twelve testbench runs in Verilator, with the reference model's own checks |
+| `make ci` | The test command: the flow through global placement with its checks, the model and case checks with the bench runs `workload` and `same_bucket` at three lanes, the four-state reset simulation, the routed repair's checks on bad inputs, the sign-off groups lock, design, bench, coverage and mutants (beside the flow), and the early sign-off check on the placed database |
+| `bash tests/run_bench.sh` | The twelve testbench runs in Verilator with four lanes, then `workload` and `same_bucket` with three, with the reference model's own checks |
 | `make place` | Synthesis, scan flip-flops, floorplan, pins, power grid and placement, each stage saved in `build/flow` |
 | `make trial-route` | A trial global route of the placed design, for the congestion map |
 | `make cts` | Scan chain stitching, clock trees with their balance and the moves of registers that arrive far from their gate's mean, then timing repair after the tree |
@@ -95,7 +95,6 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 - Clock transitions: the project's `clock_transition` script holds every pin of every clock net to 45 ps. On run L, routed: 258 pins over at SS on 72 nets (worst 111.6 ps), 137 at TT and 96 at FF (105.1 ps), 29, 3 and 3 of them register or macro clock pins; listed in `signoff/pending`. The worst nets are `ring_clk`'s leaf feed (one `BUFx12` driving 16 leaf buffers about 85 um away) and a lane beat gate's net that feeds a far leaf split buffer (runs K14 and K15 in `runs/27_run_k14.rst`). Sign-off's `clocks` check, on register clock pins at TT, fails on 3 of 14,423 pins at up to 88.8 ps (`u_normalize.beat_data[162]`).
 - Clock skew: `core_clk` 70.1 ps at SS at the registers, 80.2 ps with the macro pins (target 80 ps); `ctl_clk`'s insertion is 42.2 ps under `core_clk`'s at SS and 43.3 ps at FF (target within 30 ps). The global route stage balances `core_clk`'s gate branches again on its own parasitics, but does not bring `ctl_clk`'s tree back to their mean (`flow/clock_rebalance.tcl` handles `core_clk` only). The integration notes give the skew between the two clock pins that the sign-off slack allows (`ctl_clk` from 0.2 ps early to 48.7 ps late). The port register window (50 ps from the mean) passes in the L sign-off.
 - Hand-off views: the FF model's clock to output on 19 `ring_out` ports is 4.03 to 4.35% later than the block's timing, against the comparison's 4%, so `make views` fails (the models are committed as built, dbe0818).
-- Probe rate with two candidates: probes whose key shares bank, row, tag and length with two stored keys, one of them the match, run at 0.645 to 0.655 probes per cycle with four lanes (0.50 with three), under the 0.9 (0.675) of the requirements. The interface states the rate for probes with at most one candidate. Measured by simulation of the RTL of 8f05def outside the bench, with 400 such pairs; not in the bench, and not diagnosed.
 - Coverage: two branches of `rtl/hje_control.sv` (the hold branches of the event counters and the sticky overflow) are reached only with the scan test enable, since their gates open only for an event, a clear start or the reset.
 - Clock trunk: 567 of 3,096 trunk nets have wire below M6 on run L, many of them a single leg of 1 to 2 um from a pin, outside the script's 1.0 um pin access window.
 - Branch k15 (run K15, a feed buffer for far leaf split buffers, `runs/27_run_k14.rst`) was never landed and is not in the repository; its change has to be written again.
