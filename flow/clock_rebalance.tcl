@@ -95,4 +95,15 @@ proc rebalance_branches {tag} {
   }
   puts [format "rebalance: core mean %.1f ps, %d gates, %d ungated registers, %d macros, %d delay buffers added, %d removed" \
     $mean [dict size $sums] [llength $ungated] $macro $added $removed]
+
+  # Bring ctl_clk's tree to the core mean
+  # The tree stage sets ctl_clk's delay chain on placement parasitics, and on run L's routes its registers
+  # arrived 42 ps ahead of the core mean at SS, against the 30 ps allowed. Delay buffers go ahead of its port
+  # buffer, as at the tree stage.
+  set ctl_mean [mean_clock_arrival ctl_clk slow]
+  set count [expr {int(($mean - $ctl_mean) / $::delay_step + 0.3)}]
+  if {$count > 0} {
+    insert_delay_after [[$block findBTerm ctl_clk] getNet] $count ${tag}_ctl
+  }
+  puts [format "rebalance: ctl mean %.1f ps, %d delay buffers added" $ctl_mean [expr {max($count, 0)}]]
 }
