@@ -64,11 +64,25 @@ stop_on_overflow 5_1_route_balance
 # fewer of its balance chain's buffers ahead of a late one. Two rounds take up the first round's rounding.
 source flow/clock_balance.tcl
 source flow/clock_rebalance.tcl
+source flow/slew_sizing.tcl
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delay_step 18.0
 set macro_lead 20.0
 estimate_parasitics -global_routing
+
+# Step up the drivers of slow clock nets first, since the balance must see their new delays
+# Run L's routed clock nets had 258 pins over 45 ps at SS, the worst 111.6 ps on ring_clk's leaf feed, and 3
+# register clock pins over the limit at TT. The limit here is 45 ps less the routes' usual rise of a quarter.
+for {set round 0} {$round < 2} {incr round} {
+  global_route -start_incremental
+  size_slow_clock_drivers 36 $flow_dir/5_1_clock_sizing.rpt
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion.rpt
+  stop_on_overflow 5_1_route_balance
+  estimate_parasitics -global_routing
+}
+
 for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
   rebalance_branches route$round
@@ -86,7 +100,6 @@ for {set round 0} {$round < 2} {incr round} {
 # strength in its own flavor, in two rounds. On run K11's global route this took the pins over 60 ps from 5,170
 # to 2,000 and over 75 ps from 1,050 to 405, for 4,276 resized cells and 86 um2, and setup from -23.5 to -31.4
 # ps before the setup repair below.
-source flow/slew_sizing.tcl
 for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
   size_slow_drivers 55 $flow_dir/5_1_slew_sizing.rpt

@@ -86,3 +86,52 @@ proc size_slow_drivers {limit_ps report} {
   puts "slew sizing: $pins pins over $limit_ps ps, [dict size $drivers] drivers, $resized stepped up"
   return $resized
 }
+
+# Step up the clock buffers and inverters that drive clock nets with a pin over limit_ps
+# Clock gates, registers and the delay chains' buffers are left alone. The result is the number resized.
+proc size_slow_clock_drivers {limit_ps report} {
+  set_max_transition -clock_path $limit_ps [all_clocks]
+  report_check_types -max_slew -violators > $report
+  set_max_transition -clock_path 45 [all_clocks]
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set drivers {}
+  set pins 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+      continue
+    }
+    incr pins
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_cells -of_objects $driver] 1
+    }
+  }
+  set resized 0
+  foreach cell [dict keys $drivers] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match clock_delay_* [$inst getName]]} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {![string match BUF* $master_name] && ![string match INV* $master_name]} {
+      continue
+    }
+    set bigger [next_drive $master_name]
+    if {$bigger eq "" || [string match *x1p* $bigger]} {
+      continue
+    }
+    replace_cell $cell $bigger
+    incr resized
+  }
+  puts "clock sizing: $pins clock pins over $limit_ps ps, [dict size $drivers] drivers, $resized stepped up"
+  return $resized
+}
