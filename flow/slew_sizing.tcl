@@ -88,7 +88,11 @@ proc size_slow_drivers {limit_ps report} {
 }
 
 # Step up the clock buffers and inverters that drive clock nets with a pin over limit_ps
-# Clock gates, registers and the delay chains' buffers are left alone. The result is the number resized.
+# Clock gates, registers and the delay chains' buffers are left alone. A larger buffer loads the net at its input,
+# so a driver is stepped up only where that net is driven by a clock buffer or inverter and its own input
+# transition is under three quarters of the limit: on run N's first global route, leaf buffers stepped up behind
+# ring_clk's long leaf feed took that net from 98 to 137 ps, and a BUFx24 behind a clock gate's ICGx1 gave 131
+# ps. Each round then reaches one level further up. The result is the number resized.
 proc size_slow_clock_drivers {limit_ps report} {
   set_max_transition -clock_path $limit_ps [all_clocks]
   report_check_types -max_slew -violators > $report
@@ -116,6 +120,7 @@ proc size_slow_clock_drivers {limit_ps report} {
     }
   }
   set resized 0
+  set held 0
   foreach cell [dict keys $drivers] {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match clock_delay_* [$inst getName]]} {
@@ -129,9 +134,25 @@ proc size_slow_clock_drivers {limit_ps report} {
     if {$bigger eq "" || [string match *x1p* $bigger]} {
       continue
     }
+    set input [$inst findITerm A]
+    set feed_driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feed_driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$feed_driver eq "" || ![regexp {^(BUF|INV)} [$feed_driver getName]]} {
+      incr held
+      continue
+    }
+    set input_pin [get_pins -quiet [get_full_name $cell]/A]
+    if {$input_pin eq "" || [get_property $input_pin slew_max] * 1.0 >= 0.75 * $limit_ps} {
+      incr held
+      continue
+    }
     replace_cell $cell $bigger
     incr resized
   }
-  puts "clock sizing: $pins clock pins over $limit_ps ps, [dict size $drivers] drivers, $resized stepped up"
+  puts "clock sizing: $pins clock pins over $limit_ps ps, [dict size $drivers] drivers, $resized stepped up, $held held for their input net"
   return $resized
 }
