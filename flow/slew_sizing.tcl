@@ -90,9 +90,8 @@ proc size_slow_drivers {limit_ps report} {
 # Step up the clock buffers and inverters that drive clock nets with a pin over limit_ps
 # Clock gates, registers and the delay chains' buffers are left alone. A larger buffer loads the net at its input,
 # so a driver is stepped up only where that net is driven by a clock buffer or inverter and its own input
-# transition is under three quarters of the limit: on run N's first global route, leaf buffers stepped up behind
-# ring_clk's long leaf feed took that net from 98 to 137 ps, and a BUFx24 behind a clock gate's ICGx1 gave 131
-# ps. Each round then reaches one level further up. The result is the number resized.
+# transition is under three quarters of the limit. Each round then reaches one level further up. The result is
+# the number resized.
 proc size_slow_clock_drivers {limit_ps report} {
   set_max_transition -clock_path $limit_ps [all_clocks]
   report_check_types -max_slew -violators > $report
