@@ -64,6 +64,17 @@ report_worst_slack -min
 # setup from -58.7 ps to -15.8 ps and the failing hold endpoints from 926 to 221 (worst -18.8 ps).
 vt_report
 vt_swap_repair max 10 2000 0 0 0.25
+
+# Swap the clock gates whose enable still misses
+# After run L's setup swaps 31 of the 32 failing endpoints were clock gate enables, with no data cell left to
+# speed up, and the gates are RVT cells as the RTL instantiates them. Two rounds take a gate to SLVT at most.
+for {set round 0} {$round < 2} {incr round} {
+  if {[vt_swap_gates 2000 0.25] == 0} {
+    break
+  }
+}
+vt_report
+
 vt_swap_repair min 8 5000 8.0 2.0 0.25
 vt_swap_repair max 6 2000 0 0 0.25
 

@@ -376,3 +376,51 @@ proc vt_swap_slew_pass {slvt_cap} {
     [expr {[llength $undo] / 2}] undone, $kept kept"
   return $kept
 }
+
+# One flavor faster for the clock gates whose enable misses setup
+# An ICGx1 has less setup time at its enable in a faster flavor (at SS 57 ps in RVT, 41 ps in LVT and 34 ps in
+# SLVT), and its gated clock also comes a few ps earlier, which moves every register below it. So the gates are
+# swapped one at a time, and a swap is kept only if the setup TNS improves and the worst setup slack does not get
+# worse. Hold is left to the hold swaps that follow. Returns the number of swaps kept.
+proc vt_swap_gates {paths slvt_cap} {
+  set path_ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count $paths -endpoint_path_count 1]
+  set gates {}
+  foreach path_end $path_ends {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin lib_pin_name] ne "ENA"} {
+      continue
+    }
+    dict set gates [get_cells -of_objects $pin] 1
+  }
+  lassign [vt_slvt_share] slvt standard_cells
+  set room [expr {int($slvt_cap * $standard_cells) - $slvt}]
+  set kept 0
+  set tried 0
+  foreach cell [dict keys $gates] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [vt_split [[$inst getMaster] getName]] stem flavor
+    set to [vt_faster $flavor]
+    if {$to eq "" || ($to eq "SL" && $room <= 0)} {
+      continue
+    }
+    set tns [sta::total_negative_slack -max]
+    set wns [sta::worst_slack -max]
+    replace_cell $cell $stem$to
+    sta::delays_invalid
+    incr tried
+    if {[sta::total_negative_slack -max] > $tns && [sta::worst_slack -max] >= $wns} {
+      incr kept
+      if {$to eq "SL"} {
+        incr room -1
+      }
+    } else {
+      replace_cell $cell $stem$flavor
+      sta::delays_invalid
+    }
+  }
+  puts "vt_swap: gate pass on [dict size $gates] clock gates with a failing enable: $tried swaps, $kept kept"
+  return $kept
+}
