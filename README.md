@@ -61,8 +61,8 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 | `make place` | Synthesis, scan flip-flops, floorplan, pins, power grid and placement, each stage saved in `build/flow` |
 | `make trial-route` | A trial global route of the placed design, for the congestion map |
 | `make cts` | Scan chain stitching, clock trees with their balance and the moves of registers that arrive far from their gate's mean, then timing repair after the tree |
-| `make global-route`, `make detail-route`, `make gds` | Global route, then `core_clk`'s branches balanced again and the drivers of slow nets stepped up on its parasitics (`5_1_route_balance`), then setup and hold repair on them in a session of its own (overflow stops either), detailed route, fill and the final database, and the GDS |
-| `make eco` | Extraction of the routed design in a session of its own (`flow/5_3_extract.tcl`, since extraction drops the router's patch shapes), then timing repair on the routed database by threshold voltage swaps only (the three cell flavors share their abstracts, so every wire stays as routed): the clock tree's cells back to LVT, then setup and hold swaps on the failing paths and swaps of the drivers of nets over the transition limit, with checks that only flavors changed and that the wires hold their codes as routed; fill reads its database |
+| `make global-route`, `make detail-route`, `make gds` | Global route, then the drivers of slow clock nets stepped up, `core_clk`'s branches and `ctl_clk`'s tree balanced again to the `core_clk` register mean, and the drivers of slow signal nets stepped up, all on its parasitics (`5_1_route_balance`), then setup and hold repair on them in a session of its own (overflow stops either), detailed route, fill and the final database, and the GDS |
+| `make eco` | Extraction of the routed design in a session of its own (`flow/5_3_extract.tcl`, since extraction drops the router's patch shapes), then timing repair on the routed database by threshold voltage swaps only (the three cell flavors share their abstracts, so every wire stays as routed): the clock tree's cells back to LVT, then setup swaps on the failing paths, the clock gates whose enable still misses one flavor faster, hold swaps, and swaps of the drivers of nets over the transition limit, with checks that only flavors changed and that the wires hold their codes as routed; fill reads its database |
 | `make signoff` | Everything above to the GDS, then `make views` (sign-off compares the committed views with them), `signoff run`, the project's target scripts (`scripts/targets/run_all.sh`) and the scan shift simulation (`tests/scan_shift/run.sh`) |
 | `make views` | Hand-off views of the routed block: GDS, LEF, a Liberty model per corner (each written in its own session), netlist, SPEF and SDC, in `build/views` |
 | `make chip-grade` | The grade's chip-level set-up script (`integration/hje_chip_grade.tcl`) sourced in a small top that times the block's models at SS, TT and FF |
