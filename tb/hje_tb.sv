@@ -2,9 +2,7 @@
 
 `timescale 1ns/1ps
 
-module hje_tb #(
-  parameter int LANES = 4
-);
+module hje_tb;
 
   // Operation codes of the case files
   localparam int OP_KEY        = 1;
@@ -112,9 +110,7 @@ module hje_tb #(
   logic         scan_en;
   logic         test_mode;
 
-  hje #(
-    .LANES (LANES)
-  ) dut (
+  hje dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ctl_clk        (ctl_clk),

@@ -46,12 +46,27 @@ if [ ! -f rtl/hje.sv ]; then
   exit 1
 fi
 # Build the bench for each lane count
+# The testbench instantiates hje with its own parameter values, so another lane count is built from a copy of
+# the RTL whose LANES default is changed.
 build() {
   local lanes=$1 obj=$2
-  echo "run_bench: building with Verilator (${#sources[@]} design files, LANES = $lanes)"
+  local files=("${sources[@]}")
+  if [ "$lanes" != 4 ]; then
+    local copy=$out/rtl_lanes$lanes
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    cp rtl/*.sv "$copy/"
+    sed -i "s/^  parameter int LANES = 4\$/  parameter int LANES = $lanes/" "$copy/hje.sv"
+    if [ "$(grep -c "^  parameter int LANES = $lanes\$" "$copy/hje.sv")" != 1 ]; then
+      echo "run_bench: could not set LANES = $lanes in a copy of rtl/hje.sv"
+      exit 1
+    fi
+    files=("$copy"/*.sv macros/*.v)
+  fi
+  echo "run_bench: building with Verilator (${#files[@]} design files, LANES = $lanes)"
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-       --top-module hje_tb -GLANES="$lanes" -j "$(nproc)" --Mdir "$obj" -o hje_tb \
-       "${sources[@]}" tb/hje_tb.sv > "$obj.log" 2>&1; then
+       --top-module hje_tb -j "$(nproc)" --Mdir "$obj" -o hje_tb \
+       "${files[@]}" tb/hje_tb.sv > "$obj.log" 2>&1; then
     grep -E '^%Error' "$obj.log" | head -20
     echo "run_bench: build failed, see $obj.log"
     exit 1
