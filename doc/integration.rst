@@ -22,18 +22,18 @@ a header that names the command and the database that wrote it, and
 ``make views VIEW_COMMIT=views`` copies them there once every check has
 passed. The GDS, netlist and SPEF are never committed.
 
-The committed abstract, timing models and pin map come from run L
-(``runs/28_run_l.rst``): the layout of the RTL of 8f05def, its detailed
-route after the routed repair stage of 752879e (threshold voltage swaps
+The committed abstract, timing models and pin map come from run N
+(``runs/29_run_n.rst``): the layout of the RTL of dbe62aa, its detailed
+route after the routed repair stage of 5c1218d (threshold voltage swaps
 only, so every wire stays as routed), filled and streamed, committed at
-dbe0818. That database is not signed off, and its misses are listed in
-``signoff/pending``. ``make views`` on it built and read back every view.
+9f65401. That database is not signed off, and its misses are listed in
+``signoff/pending``. ``flow/views.sh`` on it built and read back every view.
 The SS and TT models passed the comparison with the block's own timing. The
-FF model failed it on the clock-to-output of 19 ``ring_out`` ports, which
-the model gives 4.03 to 4.35% later than the block's timing (up to 8.35 ps
-on 192.16 ps), against the 4% allowed, so a hold check at the top on paths
+FF model failed it on the clock-to-output of 23 ``ring_out`` ports, which
+the model gives 4.0 to 4.4% later than the block's timing (up to 8.95 ps
+on 209.58 ps), against the 4% allowed, so a hold check at the top on paths
 from ``ring_out`` is optimistic by up to that much on this model. The
-abstract and pin map are the same as those of runs Hr and K11, whose pins
+abstract and pin map are the same as those of runs Hr, K11 and L, whose pins
 and outline are the same.
 
 .. list-table::
@@ -203,19 +203,20 @@ Clocks
 
 The block times every path between ``core_clk`` and ``ctl_clk`` as
 synchronous, in one core period, and balances its own ``ctl_clk`` tree to
-the ``core_clk`` insertion delay. On run L that tree arrives 42.2 ps early
-at SS and 43.3 ps early at FF, against a target of 30 ps (listed in the
+the ``core_clk`` insertion delay. On run N that tree arrives 24.4 ps early
+at SS and 34.4 ps early at FF, against a target of 30 ps (listed in the
 README's open items). Any skew that the chip adds between the two pins comes
 out of those paths, and the delivered timing models carry no path between
-the two clock pins, so a chip-level run cannot see it. On the extraction of
-run L's sign-off run at dbe0818 (``runs/28_run_l.rst``), the worst paths
-between the two clocks have these slacks: from ``core_clk`` to ``ctl_clk``
-58.1 ps of setup at SS and 48.7 ps of hold at FF, and from ``ctl_clk`` to
-``core_clk`` 165.3 ps of setup at SS and 0.2 ps of hold at FF
-(``u_csr.ctl_format[11]`` into the core's copy of the format). At the block's pins ``ctl_clk`` can
-therefore come at most 48.7 ps after ``core_clk`` and at most 0.2 ps before
-it, so the chip's clock plan must deliver it at the same time as
-``core_clk`` or up to 48.7 ps later. In the ``shift`` mode all three clock pins
+the two clock pins, so a chip-level run cannot see it. On run N's final
+database (``scripts/reports/crossing_slack.tcl`` with its own extraction),
+the worst functional paths between the two clocks have these slacks: from
+``core_clk`` to ``ctl_clk`` 37.4 ps of setup at SS and 15.5 ps of hold at FF
+(``u_control.match_count[3]`` into the read data register), and from
+``ctl_clk`` to ``core_clk`` 25.9 ps of setup at SS and 14.6 ps of hold at FF
+(``u_csr.ctl_format[5]`` into the core's copy of the format). At the block's
+pins ``ctl_clk`` can therefore come at most 15.5 ps after ``core_clk`` and at
+most 14.6 ps before it, so the chip's clock plan must deliver the two pins
+within that window. In the ``shift`` mode all three clock pins
 take one tester clock at 200 MHz. The shift constraints call it
 ``scan_clk`` at ``core_clk`` and ``ctl_clk`` and ``scan_ring_clk`` at
 ``ring_clk``, with the same waveform, so that the ring ports' shift budgets
@@ -223,8 +224,8 @@ count from the ring registers' own arrival, as in ``func``.
 
 The timing models carry each clock pin's insertion delay, from the pin to
 the block's registers and macros, as its earliest and latest clock tree
-path. ``tests/chip_grade/run.sh`` read them from run L's models at dbe0818
-(``runs/28_run_l.rst``):
+path. ``tests/chip_grade/run.sh`` read them from run N's models at 9f65401
+(``runs/29_run_n.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -234,21 +235,21 @@ path. ``tests/chip_grade/run.sh`` read them from run L's models at dbe0818
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 489.8 to 672.2
-     - 366.2 to 502.6
-     - 293.0 to 406.5
+     - 534.8 to 746.2
+     - 396.3 to 555.0
+     - 314.4 to 449.2
    * - ``ctl_clk``
-     - 454.7 to 599.5
-     - 331.8 to 433.6
-     - 260.0 to 336.6
+     - 512.9 to 670.7
+     - 373.7 to 485.1
+     - 292.1 to 376.3
    * - ``ring_clk``
-     - 194.1 to 294.1
-     - 147.9 to 217.6
-     - 121.6 to 174.4
+     - 193.4 to 294.7
+     - 148.6 to 227.0
+     - 122.9 to 191.3
 
 The spread within each pin's range is the block's own skew with the macro
-clock pins counted, which is over the 80 ps target at SS and listed in
-``signoff/pending``.
+clock pins counted, which is over the 80 ps target at SS (README, open
+items).
 
 
 Resets

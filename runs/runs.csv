@@ -20,3 +20,4 @@ route_signoff_B,6_final,-353.3,-40820,-197.4,0,0,43262,12_route_signoff.rst
 grt_L,5_1_global_route,-90.65,-6782,2.93,0,not run,43669,28_run_l.rst
 grt_M,5_1_global_route,-83.67,-1492,3.05,0,not run,43955,28_run_l.rst
 route_L,6_final,-66.5,-884,0.07,0,0,not read,28_run_l.rst
+grt_N,5_1_global_route,-52.84,-3354,1.03,0,not run,44081,29_run_n.rst

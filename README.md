@@ -20,7 +20,7 @@ is 390.96 x 195.48 um (core).
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`); run F is `build/flowF` at 0e860e6 (`runs/15_run_f.rst`); runs G and H are `build/flowG` at aa85b44 and `build/flowH` at 58be8c0 (`runs/17_run_g.rst`). Run L is `build/flowL`, the RTL of 8f05def with the flow of 752879e (`runs/28_run_l.rst`); "L sign-off" is the sign-off command run on its folder from the working checkout at dbe0818 with every group but the function groups, `rebuilt` and `record` (`signoff run signoff/hje.toml -D flow=build/flowL --only ...`), and "run L, routed" names the project's target scripts on its final database. Earlier sign-off figures are from the sign-off of run K11, on the RTL before 8f05def: a clean checkout of 1cf9058 on run K11's flow folder (`build/flowK`: run K11's detailed route, the routed repair by flavor swaps, fill and GDS; `runs/26_run_k11_route.rst`), named "K11 sign-off" below; "K6 sign-off" is the clean checkout of bda9481 on run K6's folder (`runs/25_run_k6_route.rst`). Release 1.0's figures are from the release run of run J at 15e8073 (`runs/22_run_j_release.rst`); run Jb is the same database with the repair's extraction in a session of its own (after the release). Older sign-off figures are from run Hr (run H's detailed route without the routed repair, configuration of 3929c36, `runs/18_run_h_route.rst`) and run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
+Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`); run F is `build/flowF` at 0e860e6 (`runs/15_run_f.rst`); runs G and H are `build/flowG` at aa85b44 and `build/flowH` at 58be8c0 (`runs/17_run_g.rst`). Run N is `build/flowN`, the RTL of dbe62aa with the flow of 642b03a and the routed repair of 5c1218d (`runs/29_run_n.rst`); "N sign-off" is the full sign-off command with `--record` from a clean clone (see the status above), and "run N, routed" names the project's target scripts on its final database. Run L is `build/flowL`, the RTL of 8f05def with the flow of 752879e (`runs/28_run_l.rst`); "L sign-off" is the sign-off command run on its folder from the working checkout at dbe0818 with every group but the function groups, `rebuilt` and `record` (`signoff run signoff/hje.toml -D flow=build/flowL --only ...`), and "run L, routed" names the project's target scripts on its final database. Earlier sign-off figures are from the sign-off of run K11, on the RTL before 8f05def: a clean checkout of 1cf9058 on run K11's flow folder (`build/flowK`: run K11's detailed route, the routed repair by flavor swaps, fill and GDS; `runs/26_run_k11_route.rst`), named "K11 sign-off" below; "K6 sign-off" is the clean checkout of bda9481 on run K6's folder (`runs/25_run_k6_route.rst`). Release 1.0's figures are from the release run of run J at 15e8073 (`runs/22_run_j_release.rst`); run Jb is the same database with the repair's extraction in a session of its own (after the release). Older sign-off figures are from run Hr (run H's detailed route without the routed repair, configuration of 3929c36, `runs/18_run_h_route.rst`) and run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
@@ -29,26 +29,26 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Bench runs | 12 of 12 pass | 12 of 12 (17 of 17 bench items), with the merged command, held B response, core reset sweep and two-candidate rate checks | dbe62aa, `signoff --only lock,design,bench,coverage,mutants` and `tests/run_bench.sh` |
 | Coverage | 90% of lines and branches | 770 of 770 lines, 277 of 279 branches (the two left are the hold branches of the event counters and the sticky overflow, whose gates now open only for an event, a clear start or the reset, so only the scan test enable reaches them) | dbe62aa, same run |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 on the first draw (survivor 16, as before); on the RTL before 8f05def, 27 of 30, 20 of 20 on the second draw (survivors 2, 10, 14; see `runs/mutants.rst`) | dbe62aa, same run; d098dd9, `--seed 2` |
-| Placed instances | about 50,000 | 98,372 standard cells in run L's routed design (its routed repair's count, taps, end caps and fillers not counted); 52,000 cells after synthesis, 95,856 after the tree and its repair (run H) | 752879e, run L; 2a937b7 and 58be8c0, run H |
+| Placed instances | about 50,000 | 100,878 standard cells in run N's routed design (its routed repair's count, taps, end caps and fillers not counted); 53,885 cells after synthesis (run N); 95,856 after the tree and its repair (run H) | 642b03a, run N; 58be8c0, run H |
 | Setup at SS, `func`, derated, placed | within about 5% of the period | -14.49 ps with ideal clocks after placement (run H, 1.4%); -2.86 ps (run G) | 58be8c0, run H; aa85b44, run G |
-| Setup at SS, `func`, derated | slack not negative | -66.5 ps routed, 32 of 17,934 endpoints, -0.88 ns in all, 31 of them clock gate enables (worst `g_lane[1].u_lane.g_slot[1].valid` to `g_lane[3].u_lane.g_slot[0].u_data_gate.u_icg/ENA`; L sign-off); -36.3 ps on 8 endpoints (K11 sign-off); -15.8 ps (release run of run J) | dbe0818, L sign-off, sign-off `slack`; 1cf9058, K11 sign-off |
+| Setup at SS, `func`, derated | slack not negative | -59.9 ps routed, 41 of 18,551 endpoints, -1.06 ns in all, 20 of them the lanes' result queue counters (worst `u_xbar.g_lane[2].data[169]` to `g_lane[2].u_lane.waiting_tail[1]`), 12 `u_bucket.heap_used`, 7 clock gate enables (N sign-off); -66.5 ps on 32 endpoints, 31 of them clock gate enables (L sign-off) | e4a8c2e, N sign-off, sign-off `slack`; dbe0818, L sign-off |
 | Hold, every mode and corner | slack not negative | met: +0.07 ps at FF in func and shift (`g_lane[0].u_lane.expected[45]`), +5.8 ps at TT, +11.9 ps at SS (L sign-off); -6.4 ps at FF on 54 endpoints, 53 of them `ring_in` inputs (K11 sign-off) | dbe0818, L sign-off, sign-off `slack` |
-| Skew per domain | at most 80 ps | `core_clk` 70.1 ps at SS and 50.7 ps at FF, 80.2 and 55.6 ps with the macro pins; `ctl_clk` 45.2 ps, `ring_clk` 29.5 ps at SS (run L, routed); `core_clk` 105.5 ps at SS, 108.0 ps with the macro pins (K11 sign-off) | dbe0818, run L, `scripts/targets/clock_skew.tcl`; 1cf9058, K11 sign-off |
+| Skew per domain | at most 80 ps | `core_clk` 94.9 ps at SS and 62.6 ps at FF, 102.3 and 72.5 ps with the macro pins; `ctl_clk` 45.3 ps, `ring_clk` 50.4 ps at SS (run N, routed); `core_clk` 70.1 ps at SS, 80.2 ps with the macro pins (run L, routed) | 0932288, run N, `scripts/targets/clock_skew.tcl`; dbe0818, run L |
 | Port register skew (sign-off) | at most 50 ps from the mean (250 ps in shift) | passes in func and shift (L sign-off); 51.5 ps on `u_reorder.match_event` (K11 sign-off) | dbe0818, L sign-off, sign-off `clocks` |
-| Ring registers from their mean | within 40 ps | 17.6 ps at SS, 13.3 ps at FF (run L, routed); 22.0 ps at SS (K11 sign-off) | dbe0818, run L, `scripts/targets/clock_skew.tcl` |
-| `ctl_clk` insertion against `core_clk` | within 30 ps | -42.2 ps at SS, -43.3 ps at FF (run L, routed); -23.3 ps at SS (K11 sign-off) | dbe0818, run L, `scripts/targets/clock_skew.tcl` |
-| Shift hold with `scan_en` free | slack not negative | +11.9 ps at SS, +0.1 ps at FF; shift setup 1,476.2 ps at SS; all 14,444 register clock pins reached by the tester clock (run L, routed); -7.0 ps at FF (K11 sign-off) | dbe0818, run L, `scripts/targets/shift_timing.tcl` |
-| Scan chains | 16, counts within 10% | 16 chains of 901 and 902, none ending on a synchronizer first stage (run L, routed); sign-off `crossings` passes (L sign-off) | dbe0818, run L, `scripts/targets/scan_chains.tcl`; L sign-off `crossings` |
-| Scan shift simulation | every chain shifts | 16 of 16 chains on run L's routed netlist (287 s in Icarus) | dbe0818, run L, `tests/scan_shift/run.sh` |
-| SLVT share of cells | at most 28% | 9.37% routed (run L); 7.87% (K11 sign-off) | dbe0818, run L, `scripts/targets/slvt_share.tcl` |
-| Hold buffer area | under 10% of cell area | 3.99% routed (run L, `HB4xp67` hold buffers); 5.52% (K11 sign-off) | dbe0818, run L, `scripts/targets/hold_share.tcl` |
-| Utilization | about 50% | 57.1% routed (run L); 57.2% (K11 sign-off) | dbe0818, run L, `scripts/targets/utilization.tcl` |
-| Clock trunk below M6 | none | 567 of 3,096 trunk nets with wire below M6 (run L, routed); 497 of 2,994 (K11 sign-off) | dbe0818, run L, `scripts/targets/clock_trunk.tcl` |
+| Ring registers from their mean | within 40 ps | 29.9 ps at SS, 24.2 ps at FF (run N, routed); 17.6 ps at SS (run L, routed) | 0932288, run N, `scripts/targets/clock_skew.tcl` |
+| `ctl_clk` insertion against `core_clk` | within 30 ps | -24.4 ps at SS, -34.4 ps at FF (run N, routed); -42.2 ps at SS, -43.3 ps at FF (run L, routed) | 0932288, run N, `scripts/targets/clock_skew.tcl`; dbe0818, run L |
+| Shift hold with `scan_en` free | slack not negative | +7.5 ps at SS, +0.1 ps at FF; shift setup 1,395.2 ps at SS; all 15,056 register clock pins reached by the tester clock (run N, routed) | 0932288, run N, `scripts/targets/shift_timing.tcl` |
+| Scan chains | 16, counts within 10% | 16 chains of 939 and 940, none ending on a synchronizer first stage (run N, routed) | 0932288, run N, `scripts/targets/scan_chains.tcl` |
+| Scan shift simulation | every chain shifts | 16 of 16 chains on run N's routed netlist (312 s in Icarus) | 0932288, run N, `tests/scan_shift/run.sh` |
+| SLVT share of cells | at most 28% | 10.47% routed (run N); 9.37% (run L) | 0932288, run N, `scripts/targets/slvt_share.tcl` |
+| Hold buffer area | under 10% of cell area | 4.28% routed (run N, `HB4xp67` hold buffers); 3.99% (run L) | 0932288, run N, `scripts/targets/hold_share.tcl` |
+| Utilization | about 50% | 57.7% routed (run N); 57.1% (run L) | 0932288, run N, `scripts/targets/utilization.tcl` |
+| Clock trunk below M6 | none | 577 of 3,222 trunk nets with wire below M6 (run N, routed); 567 of 3,096 (run L) | 0932288, run N, `scripts/targets/clock_trunk.tcl` |
 | Transition | 75 ps signal, 45 ps clock | 583 signal pins over at SS, 289 at TT, 268 at FF, worst 149.9 ps on `place65354/A`; register clock pins 88.8 ps at TT on 3 of 14,423 (L sign-off); every clock net pin: 258 of 25,152 over 45 ps at SS (worst 111.6 ps on the `ring_clk` leaf feed), 137 at TT, 96 at FF (run L, routed); 2,834 signal pins at SS and 1 clock pin at 45.2 ps at TT (K11 sign-off) | dbe0818, L sign-off, sign-off `electrical` and `clocks`; dbe0818, run L, `scripts/targets/clock_transition.tcl` |
 | Static IR drop per rail | at most 1.0% (block share of 2%) | VDD 0.68% (4.77 mV), VSS 0.81% (5.70 mV) (L sign-off, with the bucket grid's halo of 1.5 um on top); VDD 1.0039% in one row above the west bucket macros (K11 sign-off) | dbe0818, L sign-off, sign-off `ir` |
 | Routing, DRC, LVS | clean | detailed route clean after 9 of at most 40 passes; sign-off routing, DRC and LVS pass (L sign-off); clean after 16 passes (K11 sign-off) | dbe0818, L sign-off |
 
-The picture shows run L's final database (`scripts/picture.tcl` on `build/flowL/6_final.odb` at dbe0818), on the floorplan of every run since run B: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
+The picture shows run N's final database (`scripts/picture.tcl` on `build/flowN/6_final.odb` at 0932288), on the floorplan of every run since run B: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
 
 ## Using the repository
 
@@ -89,13 +89,13 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 ## Open items
 
-- Sign-off: run L (the layout of the RTL of 8f05def) has the L sign-off at dbe0818 on every layout group (SIGNOFF FAIL: setup, the clock pins at TT, and the open transitions; hold, static drop, DRC, LVS and routing pass), and the full run with `--record` from a clean clone of 0ff6c83 gave SIGNOFF OPEN (26 passed; open slack, clocks and electrical, every failure on the pending list) (`runs/28_run_l.rst`). Run K11's sign-off at 1cf9058 is the last full one, on the RTL before 8f05def. Release 1.0 (be7a837) stays released, not signed off.
-- Setup: -66.5 ps at SS on 32 endpoints (L sign-off), 31 of them clock gate enables: the lane slot data gates and their split copies, the lane pipe gates, the hasher's key and held gates, the bucket lookup gate and two event counter gates. A gate's clock pin leads its registers by the gate's own subtree, so an enable path has that much less than a cycle; the routed repair has no flavor left to swap there. Run L's hold repairs put three hold buffers on the paths from `m_match_tready` into 107 output and skid registers (-90.65 ps and a TNS of -6.78 ns at global route), which the routed repair mended by swaps; the variant with `BUFx2` for functional hold (run L's record) kept those paths at -16.6 ps but crowded the two pin squares as run K14 did. The worst path was -89.7 ps already after the tree's repair, so the enable paths need a change of the tree or of the RTL, not of the hold buffers.
-- Signal transitions: 583 pins over 75 ps at SS, 289 at TT and 268 at FF (L sign-off), worst 149.9 ps on `place65354/A`, against run K11's 2,834 at SS. The routed repair swapped 570 of the 662 drivers of the 1,118 pins over the limit on run L's extraction.
-- Clock transitions: the project's `clock_transition` script holds every pin of every clock net to 45 ps. On run L, routed: 258 pins over at SS on 72 nets (worst 111.6 ps), 137 at TT and 96 at FF (105.1 ps), 29, 3 and 3 of them register or macro clock pins; listed in `signoff/pending`. The worst nets are `ring_clk`'s leaf feed (one `BUFx12` driving 16 leaf buffers about 85 um away) and a lane beat gate's net that feeds a far leaf split buffer (runs K14 and K15 in `runs/27_run_k14.rst`). Sign-off's `clocks` check, on register clock pins at TT, fails on 3 of 14,423 pins at up to 88.8 ps (`u_normalize.beat_data[162]`).
-- Clock skew: `core_clk` 70.1 ps at SS at the registers, 80.2 ps with the macro pins (target 80 ps); `ctl_clk`'s insertion is 42.2 ps under `core_clk`'s at SS and 43.3 ps at FF (target within 30 ps). The global route stage balances `core_clk`'s gate branches again on its own parasitics, but does not bring `ctl_clk`'s tree back to their mean (`flow/clock_rebalance.tcl` handles `core_clk` only). The integration notes give the skew between the two clock pins that the sign-off slack allows (`ctl_clk` from 0.2 ps early to 48.7 ps late). The port register window (50 ps from the mean) passes in the L sign-off.
-- Hand-off views: the FF model's clock to output on 19 `ring_out` ports is 4.03 to 4.35% later than the block's timing, against the comparison's 4%, so `make views` fails (the models are committed as built, dbe0818).
+- Sign-off: run N (the layout of the RTL of dbe62aa) has the full sign-off with `--record` from a clean clone (see the status above; `runs/29_run_n.rst`). Release 1.0 (be7a837) stays released, not signed off.
+- Setup: -59.9 ps at SS on 41 endpoints (N sign-off). 20 of them are the lanes' result queue counters (`waiting_tail`, `waiting_count`, `claim_count`, `result_space`), whose push decision comes from the segment compare of the lane's crossbar data in the same cycle; that path came with the queue of dbe62aa and needs the push taken off the counters (an RTL change). 12 are `u_bucket.heap_used` (-24.3 ps), 7 are clock gate enables (down from 31 on run L, after the routed repair's gate swaps; worst the bucket heap gate at -58.4 ps), and `u_bucket.probe_candidate` is at -42.6 ps. The routed repair has no flavor left to swap on them.
+- Signal transitions: 730 pins over 75 ps at SS, 346 at TT and 257 at FF (N sign-off), worst 237.4 ps on `wire92906/A`, against run L's 583 at SS.
+- Clock transitions: the project's `clock_transition` script holds every pin of every clock net to 45 ps. On run N, routed: 292 pins over at SS on 76 nets (worst 160.3 ps on `clkload26/A`, a lane 2 crossbar data gate copy's net), 176 at TT and 115 at FF, 48, 12 and 3 of them register or macro clock pins; listed in `signoff/pending`. The worst nets are long wires on the tree that no driver size mends: `ring_clk`'s leaf feed (one `BUFx24` driving 16 leaf buffers about 85 um away), the bucket claim gate's output, a `core_clk` level-2 net of 115 um and far leaf split buffers fed from delay chains. They need a buffer part way, as run K15's feed buffer gave far leaf split buffers (branch k15 was never landed and is not in the repository). The clock driver sizing at the route balance stage (0a300bd, 642b03a) did not bring the count down (run N against run L's 258 at SS).
+- Clock skew: `core_clk` 94.9 ps at SS at the registers and 102.3 ps with the macro pins (target 80 ps), the same before the routed repair; not diagnosed. `ctl_clk`'s insertion is 24.4 ps under `core_clk`'s at SS and 34.4 ps at FF (target within 30 ps), after the route balance stage's rebalance added one delay step. The integration notes give the skew between the two clock pins that the block's slack allows (`ctl_clk` from 14.6 ps early to 15.5 ps late).
+- Hand-off views: the FF model's clock to output on 23 `ring_out` ports is 4.0 to 4.4% later than the block's timing, against the comparison's 4%, so `flow/views.sh` fails (the models are committed as built, 9f65401).
 - Coverage: two branches of `rtl/hje_control.sv` (the hold branches of the event counters and the sticky overflow) are reached only with the scan test enable, since their gates open only for an event, a clear start or the reset.
-- Clock trunk: 567 of 3,096 trunk nets have wire below M6 on run L, many of them a single leg of 1 to 2 um from a pin, outside the script's 1.0 um pin access window.
-- Branch k15 (run K15, a feed buffer for far leaf split buffers, `runs/27_run_k14.rst`) was never landed and is not in the repository; its change has to be written again.
-- The placed design holds about 98,000 cells after routing against the planned 50,000, most of the difference being buffers that the flow inserted (specification section Buffers added by the flow).
+- Clock trunk: 577 of 3,222 trunk nets have wire below M6 on run N, many of them a single leg of 1 to 2 um from a pin, outside the script's 1.0 um pin access window.
+- Run N's folder matches the flow files of HEAD apart from a comment in `flow/slew_sizing.tcl` (8439175), so `make gds` on it would run the route balance stage and every later stage again.
+- The placed design holds about 101,000 cells after routing against the planned 50,000, most of the difference being buffers that the flow inserted (specification section Buffers added by the flow).
