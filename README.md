@@ -3,20 +3,23 @@
 The hash join engine is one of the eight string-key join engines of a columnar database accelerator. Build and probe keys of up to 256 bytes arrive on a 256-bit AXI4-Stream port, are normalized and hashed, and are stored in a bucket table of eight 256x64 SRAM banks and a key heap of eight 256x256 banks. Four compare lanes fetch candidate records through a bank-to-lane crossbar and compare them with the probe key segment by segment, and a reorder buffer returns the matching row ID pairs in probe order on a 64-bit AXI4-Stream port. Registers sit on AXI4-Lite at half the core clock, and a 544-bit ring segment of the accelerator's fabric passes through the block on its own clock. The block is hardened flat on ASAP7 with 21 SRAM macros, for 1.0 GHz at SS (0.63 V, 100 C) under a ten-year reliability grade.
 
 **Status: released as 1.0, not signed off.** Release 1.0 is be7a837 (its run: `runs/22_run_j_release.rst`).
-The RTL was changed a fourth time after the freeze at 8f05def, to mend three faults of the register commands
-that tests of the bench found (specification, section RTL freeze), and run L is its layout
-(`runs/28_run_l.rst`): the flow of 752879e from an empty folder, in which hold repair may use `HB4xp67`, with a
-detailed route clean after 9 passes (1:56 for the stage against run K11's 3:06), the routed repair by flavor
-swaps, fill and GDS. Its views are committed (dbe0818). The sign-off command ran on run L's folder from the
-working checkout at dbe0818 with every group but the function groups (run at edfc943 on the same RTL, all
-passing), `rebuilt` and `record`: SIGNOFF FAIL, 18 passed; failed slack (setup -66.5 ps), clocks (3 register clock pins at TT) and goals (an artifact of `--only`: the bench figures come from the function groups); open electrical (583 pins at SS); ir, hold and the port register window pass, and ir and clocks also failed on pending rows under which nothing failed any more, which are removed. `rebuilt` passed in a run of its own on the committed views. The full sign-off with `--record` then ran from a clean clone of 0ff6c83, its `build/` empty apart from run L's
-flow folder and built views copied in (`signoff run signoff/hje.toml -D flow=build/flowL -j 10 --record`): SIGNOFF OPEN (26 passed; open slack, clocks and electrical, every failure on the pending list) in 3,659 s,
-and `runs/signoff.csv` holds its figures. The last full sign-off of the RTL before 8f05def is run K11's at
-1cf9058 (`runs/26_run_k11_route.rst`): SIGNOFF FAIL in 8,947 s, with the static drop on VDD (1.0039%) new
-there. RTL was frozen at 2782c63 and changed four times since (specification, section RTL freeze). The outline
-is 390.96 x 195.48 um (core).
+The RTL was changed a fifth time after the freeze at dbe62aa: each lane's result queue has four places, so that
+probes with two candidates keep the probe rate, which a test of the bench found short (specification, section
+RTL freeze). Run N is its layout (`runs/29_run_n.rst`): the flow of 642b03a from an empty folder, in which the
+route balance stage also steps up the drivers of slow clock nets and brings `ctl_clk`'s tree to the `core_clk`
+register mean, with a detailed route clean after 33 passes (2:04 for the stage), the routed repair of 5c1218d
+(flavor swaps, now also of the clock gates whose enable misses setup), fill and GDS. Its views are committed
+(9f65401). The full sign-off with `--record` ran from a clean clone of e4a8c2e, its `build/` empty apart from
+run N's flow folder and built views copied in (`signoff run signoff/hje.toml -D flow=build/flowN -j 12
+--record`), and was stopped by the end of the session after 4,400 s, before it had finished: 20 groups had passed
+(among them design, bench, coverage, mutants, equiv, gatesim, crossings, placement, grid, corners, power,
+macros, DRC and LVS), slack (setup -59.9 ps on 41 endpoints) and electrical (730 pins at SS) were open on
+their pending rows, and the timing audits, static drop, clocks, routing, constraint and goal groups had not
+reported. So `runs/signoff.csv` still holds run L's full sign-off (SIGNOFF OPEN, 26 passed, from a clean clone
+of 0ff6c83, `runs/28_run_l.rst`). RTL was frozen at 2782c63 and changed five times since (specification,
+section RTL freeze). The outline is 390.96 x 195.48 um (core).
 
-![Routed layout of hje, run L](runs/hje_route_L.png)
+![Routed layout of hje, run N](runs/hje_route_N.png)
 
 ## Targets and measured results
 
@@ -32,9 +35,9 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Placed instances | about 50,000 | 100,878 standard cells in run N's routed design (its routed repair's count, taps, end caps and fillers not counted); 53,885 cells after synthesis (run N); 95,856 after the tree and its repair (run H) | 642b03a, run N; 58be8c0, run H |
 | Setup at SS, `func`, derated, placed | within about 5% of the period | -14.49 ps with ideal clocks after placement (run H, 1.4%); -2.86 ps (run G) | 58be8c0, run H; aa85b44, run G |
 | Setup at SS, `func`, derated | slack not negative | -59.9 ps routed, 41 of 18,551 endpoints, -1.06 ns in all, 20 of them the lanes' result queue counters (worst `u_xbar.g_lane[2].data[169]` to `g_lane[2].u_lane.waiting_tail[1]`), 12 `u_bucket.heap_used`, 7 clock gate enables (N sign-off); -66.5 ps on 32 endpoints, 31 of them clock gate enables (L sign-off) | e4a8c2e, N sign-off, sign-off `slack`; dbe0818, L sign-off |
-| Hold, every mode and corner | slack not negative | met: +0.07 ps at FF in func and shift (`g_lane[0].u_lane.expected[45]`), +5.8 ps at TT, +11.9 ps at SS (L sign-off); -6.4 ps at FF on 54 endpoints, 53 of them `ring_in` inputs (K11 sign-off) | dbe0818, L sign-off, sign-off `slack` |
+| Hold, every mode and corner | slack not negative | met: +0.09 ps at FF in func and shift (`g_lane[1].u_lane.expected[197]`), +4.3 ps at TT, +9.5 ps at SS in func and +7.5 ps in shift (N sign-off); met at +0.07 ps at FF (L sign-off) | e4a8c2e, N sign-off, sign-off `slack` |
 | Skew per domain | at most 80 ps | `core_clk` 94.9 ps at SS and 62.6 ps at FF, 102.3 and 72.5 ps with the macro pins; `ctl_clk` 45.3 ps, `ring_clk` 50.4 ps at SS (run N, routed); `core_clk` 70.1 ps at SS, 80.2 ps with the macro pins (run L, routed) | 0932288, run N, `scripts/targets/clock_skew.tcl`; dbe0818, run L |
-| Port register skew (sign-off) | at most 50 ps from the mean (250 ps in shift) | passes in func and shift (L sign-off); 51.5 ps on `u_reorder.match_event` (K11 sign-off) | dbe0818, L sign-off, sign-off `clocks` |
+| Port register skew (sign-off) | at most 50 ps from the mean (250 ps in shift) | not reported on run N (its sign-off stopped before the `clocks` group); passes in func and shift (L sign-off) | dbe0818, L sign-off, sign-off `clocks` |
 | Ring registers from their mean | within 40 ps | 29.9 ps at SS, 24.2 ps at FF (run N, routed); 17.6 ps at SS (run L, routed) | 0932288, run N, `scripts/targets/clock_skew.tcl` |
 | `ctl_clk` insertion against `core_clk` | within 30 ps | -24.4 ps at SS, -34.4 ps at FF (run N, routed); -42.2 ps at SS, -43.3 ps at FF (run L, routed) | 0932288, run N, `scripts/targets/clock_skew.tcl`; dbe0818, run L |
 | Shift hold with `scan_en` free | slack not negative | +7.5 ps at SS, +0.1 ps at FF; shift setup 1,395.2 ps at SS; all 15,056 register clock pins reached by the tester clock (run N, routed) | 0932288, run N, `scripts/targets/shift_timing.tcl` |
@@ -44,9 +47,9 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Hold buffer area | under 10% of cell area | 4.28% routed (run N, `HB4xp67` hold buffers); 3.99% (run L) | 0932288, run N, `scripts/targets/hold_share.tcl` |
 | Utilization | about 50% | 57.7% routed (run N); 57.1% (run L) | 0932288, run N, `scripts/targets/utilization.tcl` |
 | Clock trunk below M6 | none | 577 of 3,222 trunk nets with wire below M6 (run N, routed); 567 of 3,096 (run L) | 0932288, run N, `scripts/targets/clock_trunk.tcl` |
-| Transition | 75 ps signal, 45 ps clock | 583 signal pins over at SS, 289 at TT, 268 at FF, worst 149.9 ps on `place65354/A`; register clock pins 88.8 ps at TT on 3 of 14,423 (L sign-off); every clock net pin: 258 of 25,152 over 45 ps at SS (worst 111.6 ps on the `ring_clk` leaf feed), 137 at TT, 96 at FF (run L, routed); 2,834 signal pins at SS and 1 clock pin at 45.2 ps at TT (K11 sign-off) | dbe0818, L sign-off, sign-off `electrical` and `clocks`; dbe0818, run L, `scripts/targets/clock_transition.tcl` |
-| Static IR drop per rail | at most 1.0% (block share of 2%) | VDD 0.68% (4.77 mV), VSS 0.81% (5.70 mV) (L sign-off, with the bucket grid's halo of 1.5 um on top); VDD 1.0039% in one row above the west bucket macros (K11 sign-off) | dbe0818, L sign-off, sign-off `ir` |
-| Routing, DRC, LVS | clean | detailed route clean after 9 of at most 40 passes; sign-off routing, DRC and LVS pass (L sign-off); clean after 16 passes (K11 sign-off) | dbe0818, L sign-off |
+| Transition | 75 ps signal, 45 ps clock | 730 signal pins over at SS, 346 at TT, 257 at FF, worst 237.4 ps on `wire92906/A` (N sign-off); every clock net pin: 292 of 26,370 over 45 ps at SS (worst 160.3 ps on `clkload26/A`), 176 at TT, 115 at FF, 48, 12 and 3 of them register or macro clock pins (run N, routed); sign-off's register clock pin check at TT not reported on run N (3 of 14,423 pins at 88.8 ps in the L sign-off) | e4a8c2e, N sign-off, sign-off `electrical`; 0932288, run N, `scripts/targets/clock_transition.tcl`; dbe0818, L sign-off |
+| Static IR drop per rail | at most 1.0% (block share of 2%) | not reported on run N (its sign-off stopped before the `ir` group); VDD 0.68% (4.77 mV), VSS 0.81% (5.70 mV) (L sign-off) | dbe0818, L sign-off, sign-off `ir` |
+| Routing, DRC, LVS | clean | detailed route clean after 33 of at most 40 passes; sign-off DRC and LVS pass, the `routing` group not reported before the run stopped (N sign-off); routing, DRC and LVS pass (L sign-off) | e4a8c2e, N sign-off; dbe0818, L sign-off |
 
 The picture shows run N's final database (`scripts/picture.tcl` on `build/flowN/6_final.odb` at 0932288), on the floorplan of every run since run B: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
 
