@@ -179,7 +179,7 @@ ps, the rest to -32.8 ps), and ``u_bucket.probe_candidate`` is at -42.6 ps. The 
 enables among the misses from run L's 31 to 7. Signal transitions are open on 730 pins at SS, 346 at TT and 257
 at FF (worst 237.4 ps on ``wire92906/A``), against run L's 583 at SS.
 
-The run was stopped by the end of the session after about 4,400 s, while the timing audits of the ``func``
+The run was stopped by the end of the session after about 5,100 s, while the timing audits of the ``func``
 mode were running. By then 20 groups had passed (lock, rebuilt, design, size, bench, structure, coverage,
 placement, mutants, equiv, grid, crossings, gatesim, LVS, rtl, DRC, parasitics, corners, power and macros),
 two were not applicable (frozen, antenna), slack and electrical were open on their pending rows, and ir,

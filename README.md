@@ -11,7 +11,7 @@ register mean, with a detailed route clean after 33 passes (2:04 for the stage),
 (flavor swaps, now also of the clock gates whose enable misses setup), fill and GDS. Its views are committed
 (9f65401). The full sign-off with `--record` ran from a clean clone of e4a8c2e, its `build/` empty apart from
 run N's flow folder and built views copied in (`signoff run signoff/hje.toml -D flow=build/flowN -j 12
---record`), and was stopped by the end of the session after 4,400 s, before it had finished: 20 groups had passed
+--record`), and was stopped by the end of the session after about 5,100 s, before it had finished: 20 groups had passed
 (among them design, bench, coverage, mutants, equiv, gatesim, crossings, placement, grid, corners, power,
 macros, DRC and LVS), slack (setup -59.9 ps on 41 endpoints) and electrical (730 pins at SS) were open on
 their pending rows, and the timing audits, static drop, clocks, routing, constraint and goal groups had not
