@@ -133,12 +133,16 @@ module hje_lane #(
   logic               result_open;
   logic [4:0]         new_tag;
   logic [63:0]        new_data;
+  logic               judge_valid;
+  logic               judge_queued;
+  logic               judge_keep;
   logic [2:0]         claim_count;
   logic [2:0]         claim_kept;
   logic [2:0]         claim_next;
   logic               claim_drop;
   logic [1:0]         waiting_head;
   logic [1:0]         waiting_tail;
+  logic [1:0]         waiting_write;
   logic [2:0]         waiting_count;
   logic               waiting_any;
   logic               waiting_push;
@@ -503,11 +507,28 @@ module hje_lane #(
   assign new_data = {slot_row_id[compare_slot], build_row_id};
   assign compare_done = compare_valid & compare_last;
 
+  // Judge each last segment's compare one cycle after it, from registers, so that the byte compare
+  // reaches only the output place and the entry data, and never the counters or the space flag.
+  // judge_queued marks a compare whose entry was written at the tail in the waiting queue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      judge_valid <= 1'b0;
+      judge_queued <= 1'b0;
+    end else begin
+      judge_valid <= compare_done;
+      judge_queued <= compare_done & (waiting_any | ~result_open);
+    end
+  end
+
+  always_ff @(posedge compare_clk) begin
+    judge_keep <= candidate_ok | compare_probe_last;
+  end
+
   // Request a last segment only while a queue place is left for it, because the read pipeline cannot
-  // stall. Each last segment claims a place from its grant until it compares without a result or its
-  // result leaves. The count and the space flag are registers, to keep them off the bank arbiters, and
-  // the flag takes a pop into account one cycle late.
-  assign claim_drop = compare_done & ~result_push;
+  // stall. Each last segment claims a place from its grant until the cycle after it compares without a
+  // result, or until its result leaves. The count and the space flag are registers, to keep them off the
+  // bank arbiters, and the flag takes a pop into account one cycle late.
+  assign claim_drop = judge_valid & ~judge_keep;
   assign claim_kept = claim_count - {2'd0, claim_drop};
 
   always_comb begin
@@ -532,12 +553,15 @@ module hje_lane #(
     end
   end
 
-  // Hold results behind the output place in order. The tail entry takes every last segment and the
-  // tail moves on only for a result, to keep the compare result off the entry gates. The claims keep
-  // the tail entry free whenever a last segment compares.
-  assign waiting_any = waiting_count != '0;
+  // Hold results behind the output place in order. Every last segment writes the entry behind the
+  // queued ones, and the tail moves on past that entry in the next cycle, only if it holds a result.
+  // A judged entry that moves the tail counts as waiting in that cycle already. The claims keep the
+  // written entry free whenever a last segment compares.
+  assign waiting_push = judge_queued & judge_keep;
+  assign waiting_any = (waiting_count != '0) | waiting_push;
+  assign waiting_write = ~waiting_push ? waiting_tail :
+                         (waiting_tail == 2'(RESULT_PLACES - 2)) ? 2'd0 : waiting_tail + 2'd1;
   assign result_open = result_pop | ~result_valid;
-  assign waiting_push = result_push & (waiting_any | ~result_open);
   assign waiting_pop = result_open & waiting_any;
 
   for (genvar w = 0; w < RESULT_PLACES - 1; w++) begin : g_waiting
@@ -550,7 +574,7 @@ module hje_lane #(
 
     hje_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((compare_done & (waiting_tail == 2'(w))) | rst),
+      .enable      ((compare_done & (waiting_write == 2'(w))) | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -572,7 +596,7 @@ module hje_lane #(
 
   hje_clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (compare_done | result_pop | rst),
+    .enable      (compare_done | judge_valid | result_pop | rst),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
@@ -590,9 +614,7 @@ module hje_lane #(
       if (waiting_pop) begin
         waiting_head <= (waiting_head == 2'(RESULT_PLACES - 2)) ? 2'd0 : waiting_head + 2'd1;
       end
-      if (waiting_push) begin
-        waiting_tail <= (waiting_tail == 2'(RESULT_PLACES - 2)) ? 2'd0 : waiting_tail + 2'd1;
-      end
+      waiting_tail <= waiting_write;
       waiting_count <= waiting_count + {1'b0, waiting_push} - {1'b0, waiting_pop};
     end
   end
