@@ -3,39 +3,41 @@
 The hash join engine is one of the eight string-key join engines of a columnar database accelerator. Build and probe keys of up to 256 bytes arrive on a 256-bit AXI4-Stream port, are normalized and hashed, and are stored in a bucket table of eight 256x64 SRAM banks and a key heap of eight 256x256 banks. Four compare lanes fetch candidate records through a bank-to-lane crossbar and compare them with the probe key segment by segment, and a reorder buffer returns the matching row ID pairs in probe order on a 64-bit AXI4-Stream port. Registers sit on AXI4-Lite at half the core clock, and a 544-bit ring segment of the accelerator's fabric passes through the block on its own clock. The block is hardened flat on ASAP7 with 21 SRAM macros, for 1.0 GHz at SS (0.63 V, 100 C) under a ten-year reliability grade.
 
 **Status: released as 1.0, not signed off.** Release 1.0 is be7a837 (its run: `runs/22_run_j_release.rst`).
-The RTL was changed a fifth time after the freeze at dbe62aa: each lane's result queue has four places, so that
-probes with two candidates keep the probe rate, which a test of the bench found short (specification, section
-RTL freeze). Run N is its layout (`runs/29_run_n.rst`): the flow of 642b03a from an empty folder, in which the
-route balance stage also steps up the drivers of slow clock nets and brings `ctl_clk`'s tree to the `core_clk`
-register mean, with a detailed route clean after 33 passes (2:04 for the stage), the routed repair of 5c1218d
-(flavor swaps, now also of the clock gates whose enable misses setup), fill and GDS. Its views are committed
-(9f65401). The full sign-off with `--record` ran from a clean clone of e4a8c2e, its `build/` empty apart from
-run N's flow folder and built views copied in (`signoff run signoff/hje.toml -D flow=build/flowN -j 12
---record`), and was stopped by the end of the session after about 5,100 s, before it had finished: 20 groups had passed
-(among them design, bench, coverage, mutants, equiv, gatesim, crossings, placement, grid, corners, power,
-macros, DRC and LVS), slack (setup -59.9 ps on 41 endpoints) and electrical (730 pins at SS) were open on
-their pending rows, and the timing audits, static drop, clocks, routing, constraint and goal groups had not
-reported. So `runs/signoff.csv` still holds run L's full sign-off (SIGNOFF OPEN, 26 passed, from a clean clone
-of 0ff6c83, `runs/28_run_l.rst`). RTL was frozen at 2782c63 and changed five times since (specification,
-section RTL freeze). The outline is 390.96 x 195.48 um (core).
+The RTL was frozen at 2782c63 and changed six times since (specification, section RTL freeze). The fifth change
+(dbe62aa) gave each lane's result queue four places, so that probes with two candidates keep the probe rate; the
+sixth (a325209) judges each last segment's compare one cycle later, from registers, so that the segment
+compare no longer reaches the queue's counters and space flag. The function sign-off groups pass on a325209
+(`signoff run signoff/hje.toml -j 4 --only lock,design,bench,coverage,mutants`). Its layout is run O
+(`runs/30_run_o.rst`), run N's flow from an empty folder: at global route the queue's registers hold at least
++82 ps where run N's missed by up to 31 ps on the same estimate; the detailed router stopped at its limit of 40
+passes with one M6 short left (over the east edge of staging macro 3); the routed repair left one setup
+endpoint at -5.97 ps and two hold endpoints at -6.83 ps on its own timing of the extraction; fill and GDS
+followed. Run O has no full sign-off yet, its views are not built, and the short needs a routed repair of its
+own. The last layout with a sign-off is run N (`runs/29_run_n.rst`), of the RTL of dbe62aa: the full sign-off
+with `--record` from a clean clone of e4a8c2e (`signoff run signoff/hje.toml -D flow=build/flowN -j 12
+--record`) was stopped by the end of a session after about 5,100 s, with 20 groups passed, slack (setup -59.9
+ps on 41 endpoints) and electrical (730 pins at SS) open on their pending rows, and the timing audits, static
+drop, clocks, routing, constraint and goal groups not reported. So `runs/signoff.csv` still holds run L's full
+sign-off (SIGNOFF OPEN, 26 passed, from a clean clone of 0ff6c83, `runs/28_run_l.rst`), and the committed views
+are run N's (9f65401). The outline is 390.96 x 195.48 um (core).
 
-![Routed layout of hje, run N](runs/hje_route_N.png)
+![Routed layout of hje, run O](runs/hje_route_O.png)
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`); run F is `build/flowF` at 0e860e6 (`runs/15_run_f.rst`); runs G and H are `build/flowG` at aa85b44 and `build/flowH` at 58be8c0 (`runs/17_run_g.rst`). Run N is `build/flowN`, the RTL of dbe62aa with the flow of 642b03a and the routed repair of 5c1218d (`runs/29_run_n.rst`); "N sign-off" is the full sign-off command with `--record` from a clean clone (see the status above), and "run N, routed" names the project's target scripts on its final database. Run L is `build/flowL`, the RTL of 8f05def with the flow of 752879e (`runs/28_run_l.rst`); "L sign-off" is the sign-off command run on its folder from the working checkout at dbe0818 with every group but the function groups, `rebuilt` and `record` (`signoff run signoff/hje.toml -D flow=build/flowL --only ...`), and "run L, routed" names the project's target scripts on its final database. Earlier sign-off figures are from the sign-off of run K11, on the RTL before 8f05def: a clean checkout of 1cf9058 on run K11's flow folder (`build/flowK`: run K11's detailed route, the routed repair by flavor swaps, fill and GDS; `runs/26_run_k11_route.rst`), named "K11 sign-off" below; "K6 sign-off" is the clean checkout of bda9481 on run K6's folder (`runs/25_run_k6_route.rst`). Release 1.0's figures are from the release run of run J at 15e8073 (`runs/22_run_j_release.rst`); run Jb is the same database with the repair's extraction in a session of its own (after the release). Older sign-off figures are from run Hr (run H's detailed route without the routed repair, configuration of 3929c36, `runs/18_run_h_route.rst`) and run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
+Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`); run F is `build/flowF` at 0e860e6 (`runs/15_run_f.rst`); runs G and H are `build/flowG` at aa85b44 and `build/flowH` at 58be8c0 (`runs/17_run_g.rst`). Run O is `build/flowO`, the RTL of a325209 with the flow of 642b03a and its routed repair, from an empty folder (`runs/30_run_o.rst`), and "run O, routed" names the project's target scripts on its final database at 6cc56f9. Run N is `build/flowN`, the RTL of dbe62aa with the flow of 642b03a and the routed repair of 5c1218d (`runs/29_run_n.rst`); "N sign-off" is the full sign-off command with `--record` from a clean clone (see the status above), and "run N, routed" names the project's target scripts on its final database. Run L is `build/flowL`, the RTL of 8f05def with the flow of 752879e (`runs/28_run_l.rst`); "L sign-off" is the sign-off command run on its folder from the working checkout at dbe0818 with every group but the function groups, `rebuilt` and `record` (`signoff run signoff/hje.toml -D flow=build/flowL --only ...`), and "run L, routed" names the project's target scripts on its final database. Earlier sign-off figures are from the sign-off of run K11, on the RTL before 8f05def: a clean checkout of 1cf9058 on run K11's flow folder (`build/flowK`: run K11's detailed route, the routed repair by flavor swaps, fill and GDS; `runs/26_run_k11_route.rst`), named "K11 sign-off" below; "K6 sign-off" is the clean checkout of bda9481 on run K6's folder (`runs/25_run_k6_route.rst`). Release 1.0's figures are from the release run of run J at 15e8073 (`runs/22_run_j_release.rst`); run Jb is the same database with the repair's extraction in a session of its own (after the release). Older sign-off figures are from run Hr (run H's detailed route without the routed repair, configuration of 3929c36, `runs/18_run_h_route.rst`) and run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Probe throughput, keys up to 32 bytes | at least min(1.0, 0.225 x LANES) = 0.9 probes per cycle | 1.0 probes per cycle (run `workload`); 0.9659 when every probe has two candidates and gives one match word (run `same_bucket`, which fails below the limit) | dbe62aa, `signoff --only lock,design,bench,coverage,mutants` |
-| Probe-to-match latency, no contention | at most 20 core cycles | 19 cycles (8-beat probe) | dbe62aa, same run |
-| Bench runs | 12 of 12 pass | 12 of 12 (17 of 17 bench items), with the merged command, held B response, core reset sweep and two-candidate rate checks | dbe62aa, `signoff --only lock,design,bench,coverage,mutants` and `tests/run_bench.sh` |
-| Coverage | 90% of lines and branches | 770 of 770 lines, 277 of 279 branches (the two left are the hold branches of the event counters and the sticky overflow, whose gates now open only for an event, a clear start or the reset, so only the scan test enable reaches them) | dbe62aa, same run |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 on the first draw (survivor 16, as before); on the RTL before 8f05def, 27 of 30, 20 of 20 on the second draw (survivors 2, 10, 14; see `runs/mutants.rst`) | dbe62aa, same run; d098dd9, `--seed 2` |
-| Placed instances | about 50,000 | 100,878 standard cells in run N's routed design (its routed repair's count, taps, end caps and fillers not counted); 53,885 cells after synthesis (run N); 95,856 after the tree and its repair (run H) | 642b03a, run N; 58be8c0, run H |
+| Probe throughput, keys up to 32 bytes | at least min(1.0, 0.225 x LANES) = 0.9 probes per cycle | 1.0 probes per cycle (run `workload`); 0.9622 when every probe has two candidates and gives one match word (run `same_bucket`, which fails below the limit); with `LANES` = 3, 0.999 and 0.7800 against 0.675 (`tests/run_bench.sh`) | a325209, `signoff --only lock,design,bench,coverage,mutants` (`build/so_f32`) and `tests/run_bench.sh` |
+| Probe-to-match latency, no contention | at most 20 core cycles | 19 cycles (8-beat probe) | a325209, same run |
+| Bench runs | 12 of 12 pass | 12 of 12 (17 of 17 bench items), with the merged command, held B response, core reset sweep and two-candidate rate checks; 2 of 2 with three lanes | a325209, `signoff --only lock,design,bench,coverage,mutants` and `tests/run_bench.sh` |
+| Coverage | 90% of lines and branches | 780 of 780 lines, 279 of 281 branches (the two left are the hold branches of the event counters and the sticky overflow, whose gates now open only for an event, a clear start or the reset, so only the scan test enable reaches them) | a325209, same run |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 on the first draw (survivor 16, as before); on the RTL before 8f05def, 27 of 30, 20 of 20 on the second draw (survivors 2, 10, 14; see `runs/mutants.rst`) | a325209, same run; d098dd9, `--seed 2` |
+| Placed instances | about 50,000 | 99,453 standard cells in run O's routed design and 100,878 in run N's (the routed repair's count, taps, end caps and fillers not counted); 53,788 cells after synthesis (run O); 95,856 after the tree and its repair (run H) | a325209, run O; 642b03a, run N; 58be8c0, run H |
 | Setup at SS, `func`, derated, placed | within about 5% of the period | -14.49 ps with ideal clocks after placement (run H, 1.4%); -2.86 ps (run G) | 58be8c0, run H; aa85b44, run G |
-| Setup at SS, `func`, derated | slack not negative | -59.9 ps routed, 41 of 18,551 endpoints, -1.06 ns in all, 20 of them the lanes' result queue counters (worst `u_xbar.g_lane[2].data[169]` to `g_lane[2].u_lane.waiting_tail[1]`), 12 `u_bucket.heap_used`, 7 clock gate enables (N sign-off); -66.5 ps on 32 endpoints, 31 of them clock gate enables (L sign-off) | e4a8c2e, N sign-off, sign-off `slack`; dbe0818, L sign-off |
-| Hold, every mode and corner | slack not negative | met: +0.09 ps at FF in func and shift (`g_lane[1].u_lane.expected[197]`), +4.3 ps at TT, +9.5 ps at SS in func and +7.5 ps in shift (N sign-off); met at +0.07 ps at FF (L sign-off) | e4a8c2e, N sign-off, sign-off `slack` |
+| Setup at SS, `func`, derated | slack not negative | run O: -5.97 ps on 1 endpoint by the routed repair's own timing of the extraction, not a sign-off figure (`u_bucket.last_store` to `u_bucket.claimed_word[24]`; `build/flowO/logs/5_3_eco.log`); -59.9 ps routed, 41 of 18,551 endpoints, -1.06 ns in all, 20 of them the lanes' result queue counters (worst `u_xbar.g_lane[2].data[169]` to `g_lane[2].u_lane.waiting_tail[1]`), 12 `u_bucket.heap_used`, 7 clock gate enables (N sign-off); -66.5 ps on 32 endpoints, 31 of them clock gate enables (L sign-off) | a325209, run O; e4a8c2e, N sign-off, sign-off `slack`; dbe0818, L sign-off |
+| Hold, every mode and corner | slack not negative | run O: -6.83 ps on 2 endpoints by the routed repair's own timing, not a sign-off figure (`g_lane[1].u_lane.result_space` to `u_heap.g_bank[1].priority_mask[1]`); met: +0.09 ps at FF in func and shift (`g_lane[1].u_lane.expected[197]`), +4.3 ps at TT, +9.5 ps at SS in func and +7.5 ps in shift (N sign-off); met at +0.07 ps at FF (L sign-off) | a325209, run O; e4a8c2e, N sign-off, sign-off `slack` |
 | Skew per domain | at most 80 ps | `core_clk` 94.9 ps at SS and 62.6 ps at FF, 102.3 and 72.5 ps with the macro pins; `ctl_clk` 45.3 ps, `ring_clk` 50.4 ps at SS (run N, routed); `core_clk` 70.1 ps at SS, 80.2 ps with the macro pins (run L, routed) | 0932288, run N, `scripts/targets/clock_skew.tcl`; dbe0818, run L |
 | Port register skew (sign-off) | at most 50 ps from the mean (250 ps in shift) | not reported on run N (its sign-off stopped before the `clocks` group); passes in func and shift (L sign-off) | dbe0818, L sign-off, sign-off `clocks` |
 | Ring registers from their mean | within 40 ps | 29.9 ps at SS, 24.2 ps at FF (run N, routed); 17.6 ps at SS (run L, routed) | 0932288, run N, `scripts/targets/clock_skew.tcl` |
@@ -49,9 +51,9 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Clock trunk below M6 | none | 577 of 3,222 trunk nets with wire below M6 (run N, routed); 567 of 3,096 (run L) | 0932288, run N, `scripts/targets/clock_trunk.tcl` |
 | Transition | 75 ps signal, 45 ps clock | 730 signal pins over at SS, 346 at TT, 257 at FF, worst 237.4 ps on `wire92906/A` (N sign-off); every clock net pin: 292 of 26,370 over 45 ps at SS (worst 160.3 ps on `clkload26/A`), 176 at TT, 115 at FF, 48, 12 and 3 of them register or macro clock pins (run N, routed); sign-off's register clock pin check at TT not reported on run N (3 of 14,423 pins at 88.8 ps in the L sign-off) | e4a8c2e, N sign-off, sign-off `electrical`; 0932288, run N, `scripts/targets/clock_transition.tcl`; dbe0818, L sign-off |
 | Static IR drop per rail | at most 1.0% (block share of 2%) | not reported on run N (its sign-off stopped before the `ir` group); VDD 0.68% (4.77 mV), VSS 0.81% (5.70 mV) (L sign-off) | dbe0818, L sign-off, sign-off `ir` |
-| Routing, DRC, LVS | clean | detailed route clean after 33 of at most 40 passes; sign-off DRC and LVS pass, the `routing` group not reported before the run stopped (N sign-off); routing, DRC and LVS pass (L sign-off) | e4a8c2e, N sign-off; dbe0818, L sign-off |
+| Routing, DRC, LVS | clean | run O: one M6 short left when the router stopped at 40 passes (`build/flowO/5_2_route_drc.rpt`); run N: detailed route clean after 33 of at most 40 passes; sign-off DRC and LVS pass, the `routing` group not reported before the run stopped (N sign-off); routing, DRC and LVS pass (L sign-off) | a325209, run O; e4a8c2e, N sign-off; dbe0818, L sign-off |
 
-The picture shows run N's final database (`scripts/picture.tcl` on `build/flowN/6_final.odb` at 0932288), on the floorplan of every run since run B: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
+The picture shows run O's final database (`scripts/picture.tcl` on `build/flowO/6_final.odb` at 6cc56f9), on the floorplan of every run since run B: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
 
 ## Using the repository
 
@@ -92,8 +94,9 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 
 ## Open items
 
-- Sign-off: run N (the layout of the RTL of dbe62aa) has the full sign-off with `--record` from a clean clone (see the status above; `runs/29_run_n.rst`). Release 1.0 (be7a837) stays released, not signed off.
-- Setup: -59.9 ps at SS on 41 endpoints (N sign-off). 20 of them are the lanes' result queue counters (`waiting_tail`, `waiting_count`, `claim_count`, `result_space`), whose push decision comes from the segment compare of the lane's crossbar data in the same cycle; that path came with the queue of dbe62aa and needs the push taken off the counters (an RTL change). 12 are `u_bucket.heap_used` (-24.3 ps), 7 are clock gate enables (down from 31 on run L, after the routed repair's gate swaps; worst the bucket heap gate at -58.4 ps), and `u_bucket.probe_candidate` is at -42.6 ps. The routed repair has no flavor left to swap on them.
+- Sign-off: run O, the layout of the RTL of a325209, needs its views and the full sign-off with `--record` from a clean clone; run N's full sign-off was stopped before its verdict (see the status above). Release 1.0 (be7a837) stays released, not signed off.
+- Run O's detailed route: one M6 short between `beat_data[124]` and `net81823` at (180.95, 18.56) um over the east edge of staging macro 3 was left when the router stopped at its 40 passes (`runs/30_run_o.rst`); it needs a scripted repair on the routed database (or a route that ends clean), or the `routing` and `drc` groups fail.
+- Setup and hold: -59.9 ps at SS on 41 endpoints (N sign-off), 20 of them the lanes' result queue counters, which a325209 takes off the segment compare; 12 are `u_bucket.heap_used` (-24.3 ps), 7 clock gate enables (worst the bucket heap gate at -58.4 ps), and `u_bucket.probe_candidate` is at -42.6 ps. On run O the routed repair's own timing of the extraction leaves setup at -5.97 ps on one endpoint (`u_bucket.last_store` to `u_bucket.claimed_word[24]`) and hold at -6.83 ps on two (`g_lane[1].u_lane.result_space` to `u_heap.g_bank[1].priority_mask[1]`), where its hold swaps were undone for setup; the sign-off's `slack` group has not judged run O.
 - Signal transitions: 730 pins over 75 ps at SS, 346 at TT and 257 at FF (N sign-off), worst 237.4 ps on `wire92906/A`, against run L's 583 at SS.
 - Clock transitions: the project's `clock_transition` script holds every pin of every clock net to 45 ps. On run N, routed: 292 pins over at SS on 76 nets (worst 160.3 ps on `clkload26/A`, a lane 2 crossbar data gate copy's net), 176 at TT and 115 at FF, 48, 12 and 3 of them register or macro clock pins; listed in `signoff/pending`. The worst nets are long wires on the tree that no driver size mends: `ring_clk`'s leaf feed (one `BUFx24` driving 16 leaf buffers about 85 um away), the bucket claim gate's output, a `core_clk` level-2 net of 115 um and far leaf split buffers fed from delay chains. They need a buffer part way, as run K15's feed buffer gave far leaf split buffers (branch k15 was never landed and is not in the repository). The clock driver sizing at the route balance stage (0a300bd, 642b03a) did not bring the count down (run N against run L's 258 at SS).
 - Clock skew: `core_clk` 94.9 ps at SS at the registers and 102.3 ps with the macro pins (target 80 ps), the same before the routed repair; not diagnosed. `ctl_clk`'s insertion is 24.4 ps under `core_clk`'s at SS and 34.4 ps at FF (target within 30 ps), after the route balance stage's rebalance added one delay step. The integration notes give the skew between the two clock pins that the block's slack allows (`ctl_clk` from 14.6 ps early to 15.5 ps late).
