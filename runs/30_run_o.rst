@@ -142,3 +142,77 @@ limit. In all 1,676 of 99,453 cells changed flavor and none moved, and the SLVT 
    * - Cells swapped, SLVT share
      - 2,358, 10.5%
      - 1,676, 8.8%
+
+Sign-off, slack and electrical groups
+-------------------------------------
+
+Run O has no full sign-off yet: the session ended before there was time for its views and the whole command.
+The ``slack`` and ``electrical`` groups ran on its folder from the working checkout at 6cc56f9 (710 s)::
+
+  signoff run signoff/hje.toml -D flow=build/flowO -j 8 --only slack,electrical --out build/so_slackO
+
+Setup misses at SS in ``func`` by 5.97 ps on 1 of 18,567 endpoints, ``u_bucket.last_store`` to
+``u_bucket.claimed_word[24]``, and none of the lanes' result queue registers misses; on run N the same check
+failed on 41 endpoints at -59.9 ps, 20 of them the queue's counters. Hold misses at FF in ``func`` and ``shift``
+by 6.83 ps on 2 endpoints, ``g_lane[1].u_lane.result_space`` to ``u_heap.g_bank[1].priority_mask[1]`` (and
+``[3]`` at -2.5 ps): the launch register is ungated and its clock arrives at 300.1 ps, the heap arbiter gate's
+register at 389.2 ps, and the data path takes 92.4 ps (``build/so_slackO/timing/func/FF/hold.rpt``). The
+routed repair's hold swaps on the path were undone for setup, so the path needs a repair that adds delay on
+it. These are the same figures as the routed repair's own timing. Signal transitions are over 75 ps on 721
+pins at SS, 359 at TT and 295 at FF (worst 182.6 ps on ``wire94657/A``), against run N's 730, 346 and 257.
+The verdict of that run is SIGNOFF FAIL, on the hold miss, which was not on the pending list then; it is now
+(``hje:slack:hold/*``), with the setup and transition rows renewed to run O's figures.
+
+Target scripts
+--------------
+
+``scripts/targets/run_all.sh`` on ``build/flowO/6_final.odb`` at 6cc56f9 (7 of 14 checks pass), and the scan
+shift simulation on its netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Run N, routed
+     - Run O, routed
+   * - ``core_clk`` skew at the registers / with the macro pins, SS
+     - 94.9 / 102.3 ps
+     - 94.2 / 97.2 ps (fail)
+   * - ``core_clk`` skew at the registers / with the macro pins, FF
+     - 62.6 / 72.5 ps
+     - 71.6 / 83.6 ps (fail with the macro pins)
+   * - ``ctl_clk`` insertion less ``core_clk``'s, SS / FF
+     - -24.4 / -34.4 ps
+     - -25.6 / -33.8 ps (fail at FF)
+   * - ``ring_clk`` skew, largest distance from the ring mean, SS
+     - 50.4, 29.9 ps
+     - 34.6, 20.7 ps
+   * - Clock net pins over 45 ps, SS / TT / FF
+     - 292 / 176 / 115
+     - 247 / 126 / 87 (fail)
+   * - Worst clock net pin, SS
+     - 160.3 ps
+     - 141.9 ps, a lane 0 crossbar data gate copy's net
+   * - Shift hold with ``scan_en`` free, SS / FF
+     - +7.5 / +0.1 ps
+     - +10.1 / -6.8 ps (fail at FF, the ``result_space`` path above)
+   * - Trunk nets with wire below M6
+     - 577
+     - 490 (fail)
+   * - SLVT share, hold buffer share, utilization
+     - 10.47%, 4.28%, 57.7%
+     - 8.79%, 3.59%, 57.5%
+   * - Scan chains
+     - 16 of 939 and 940
+     - 16 of 940 and 941
+   * - Scan shift simulation
+     - 16 of 16 (312 s)
+     - 16 of 16 (274 s)
+
+What is left
+------------
+
+- The M6 short over staging macro 3, by a scripted repair on the routed database or a route that ends clean.
+- The hold miss from ``g_lane[1].u_lane.result_space`` into the heap arbiter (-6.83 ps at FF) and the setup
+  miss into ``u_bucket.claimed_word[24]`` (-5.97 ps at SS).
+- The views of run O, then the full sign-off with ``--record`` from a clean clone.

@@ -23,3 +23,4 @@ route_L,6_final,-66.5,-884,0.07,0,0,not read,28_run_l.rst
 grt_N,5_1_global_route,-52.84,-3354,1.03,0,not run,44081,29_run_n.rst
 route_N,6_final,-59.9,-1056,0.09,0,0,not read,29_run_n.rst
 grt_O,5_1_global_route,-33.14,-824,-2.89,0,not run,43958,30_run_o.rst
+route_O,6_final,-5.97,-6,-6.83,0,1,not read,30_run_o.rst

@@ -25,7 +25,7 @@ are run N's (9f65401). The outline is 390.96 x 195.48 um (core).
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`); run F is `build/flowF` at 0e860e6 (`runs/15_run_f.rst`); runs G and H are `build/flowG` at aa85b44 and `build/flowH` at 58be8c0 (`runs/17_run_g.rst`). Run O is `build/flowO`, the RTL of a325209 with the flow of 642b03a and its routed repair, from an empty folder (`runs/30_run_o.rst`), and "run O, routed" names the project's target scripts on its final database at 6cc56f9. Run N is `build/flowN`, the RTL of dbe62aa with the flow of 642b03a and the routed repair of 5c1218d (`runs/29_run_n.rst`); "N sign-off" is the full sign-off command with `--record` from a clean clone (see the status above), and "run N, routed" names the project's target scripts on its final database. Run L is `build/flowL`, the RTL of 8f05def with the flow of 752879e (`runs/28_run_l.rst`); "L sign-off" is the sign-off command run on its folder from the working checkout at dbe0818 with every group but the function groups, `rebuilt` and `record` (`signoff run signoff/hje.toml -D flow=build/flowL --only ...`), and "run L, routed" names the project's target scripts on its final database. Earlier sign-off figures are from the sign-off of run K11, on the RTL before 8f05def: a clean checkout of 1cf9058 on run K11's flow folder (`build/flowK`: run K11's detailed route, the routed repair by flavor swaps, fill and GDS; `runs/26_run_k11_route.rst`), named "K11 sign-off" below; "K6 sign-off" is the clean checkout of bda9481 on run K6's folder (`runs/25_run_k6_route.rst`). Release 1.0's figures are from the release run of run J at 15e8073 (`runs/22_run_j_release.rst`); run Jb is the same database with the repair's extraction in a session of its own (after the release). Older sign-off figures are from run Hr (run H's detailed route without the routed repair, configuration of 3929c36, `runs/18_run_h_route.rst`) and run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
+Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`); run F is `build/flowF` at 0e860e6 (`runs/15_run_f.rst`); runs G and H are `build/flowG` at aa85b44 and `build/flowH` at 58be8c0 (`runs/17_run_g.rst`). Run O is `build/flowO`, the RTL of a325209 with the flow of 642b03a and its routed repair, from an empty folder (`runs/30_run_o.rst`), and "run O, routed" names the project's target scripts on its final database at 6cc56f9, and "O slack sign-off" is the sign-off command's `slack` and `electrical` groups on its folder from the working checkout at 6cc56f9 (`signoff run signoff/hje.toml -D flow=build/flowO -j 8 --only slack,electrical`). Run N is `build/flowN`, the RTL of dbe62aa with the flow of 642b03a and the routed repair of 5c1218d (`runs/29_run_n.rst`); "N sign-off" is the full sign-off command with `--record` from a clean clone (see the status above), and "run N, routed" names the project's target scripts on its final database. Run L is `build/flowL`, the RTL of 8f05def with the flow of 752879e (`runs/28_run_l.rst`); "L sign-off" is the sign-off command run on its folder from the working checkout at dbe0818 with every group but the function groups, `rebuilt` and `record` (`signoff run signoff/hje.toml -D flow=build/flowL --only ...`), and "run L, routed" names the project's target scripts on its final database. Earlier sign-off figures are from the sign-off of run K11, on the RTL before 8f05def: a clean checkout of 1cf9058 on run K11's flow folder (`build/flowK`: run K11's detailed route, the routed repair by flavor swaps, fill and GDS; `runs/26_run_k11_route.rst`), named "K11 sign-off" below; "K6 sign-off" is the clean checkout of bda9481 on run K6's folder (`runs/25_run_k6_route.rst`). Release 1.0's figures are from the release run of run J at 15e8073 (`runs/22_run_j_release.rst`); run Jb is the same database with the repair's extraction in a session of its own (after the release). Older sign-off figures are from run Hr (run H's detailed route without the routed repair, configuration of 3929c36, `runs/18_run_h_route.rst`) and run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
@@ -36,20 +36,20 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 on the first draw (survivor 16, as before); on the RTL before 8f05def, 27 of 30, 20 of 20 on the second draw (survivors 2, 10, 14; see `runs/mutants.rst`) | a325209, same run; d098dd9, `--seed 2` |
 | Placed instances | about 50,000 | 99,453 standard cells in run O's routed design and 100,878 in run N's (the routed repair's count, taps, end caps and fillers not counted); 53,788 cells after synthesis (run O); 95,856 after the tree and its repair (run H) | a325209, run O; 642b03a, run N; 58be8c0, run H |
 | Setup at SS, `func`, derated, placed | within about 5% of the period | -14.49 ps with ideal clocks after placement (run H, 1.4%); -2.86 ps (run G) | 58be8c0, run H; aa85b44, run G |
-| Setup at SS, `func`, derated | slack not negative | run O: -5.97 ps on 1 endpoint by the routed repair's own timing of the extraction, not a sign-off figure (`u_bucket.last_store` to `u_bucket.claimed_word[24]`; `build/flowO/logs/5_3_eco.log`); -59.9 ps routed, 41 of 18,551 endpoints, -1.06 ns in all, 20 of them the lanes' result queue counters (worst `u_xbar.g_lane[2].data[169]` to `g_lane[2].u_lane.waiting_tail[1]`), 12 `u_bucket.heap_used`, 7 clock gate enables (N sign-off); -66.5 ps on 32 endpoints, 31 of them clock gate enables (L sign-off) | a325209, run O; e4a8c2e, N sign-off, sign-off `slack`; dbe0818, L sign-off |
-| Hold, every mode and corner | slack not negative | run O: -6.83 ps on 2 endpoints by the routed repair's own timing, not a sign-off figure (`g_lane[1].u_lane.result_space` to `u_heap.g_bank[1].priority_mask[1]`); met: +0.09 ps at FF in func and shift (`g_lane[1].u_lane.expected[197]`), +4.3 ps at TT, +9.5 ps at SS in func and +7.5 ps in shift (N sign-off); met at +0.07 ps at FF (L sign-off) | a325209, run O; e4a8c2e, N sign-off, sign-off `slack` |
-| Skew per domain | at most 80 ps | `core_clk` 94.9 ps at SS and 62.6 ps at FF, 102.3 and 72.5 ps with the macro pins; `ctl_clk` 45.3 ps, `ring_clk` 50.4 ps at SS (run N, routed); `core_clk` 70.1 ps at SS, 80.2 ps with the macro pins (run L, routed) | 0932288, run N, `scripts/targets/clock_skew.tcl`; dbe0818, run L |
+| Setup at SS, `func`, derated | slack not negative | -5.97 ps on 1 of 18,567 endpoints, `u_bucket.last_store` to `u_bucket.claimed_word[24]`, none of them a lane result queue register (O slack sign-off); -59.9 ps routed, 41 of 18,551 endpoints, -1.06 ns in all, 20 of them the lanes' result queue counters (worst `u_xbar.g_lane[2].data[169]` to `g_lane[2].u_lane.waiting_tail[1]`), 12 `u_bucket.heap_used`, 7 clock gate enables (N sign-off); -66.5 ps on 32 endpoints, 31 of them clock gate enables (L sign-off) | 6cc56f9, O slack sign-off, sign-off `slack`; e4a8c2e, N sign-off; dbe0818, L sign-off |
+| Hold, every mode and corner | slack not negative | -6.83 ps at FF in func and shift on 2 endpoints, `g_lane[1].u_lane.result_space` to `u_heap.g_bank[1].priority_mask[1]` and `[3]` (O slack sign-off); met: +0.09 ps at FF in func and shift (`g_lane[1].u_lane.expected[197]`), +4.3 ps at TT, +9.5 ps at SS in func and +7.5 ps in shift (N sign-off); met at +0.07 ps at FF (L sign-off) | 6cc56f9, O slack sign-off; e4a8c2e, N sign-off, sign-off `slack` |
+| Skew per domain | at most 80 ps | `core_clk` 94.2 ps at SS and 71.6 ps at FF, 97.2 and 83.6 ps with the macro pins; `ctl_clk` 41.7 ps, `ring_clk` 34.6 ps at SS (run O, routed); `core_clk` 94.9 ps at SS, 102.3 ps with the macro pins (run N, routed); `core_clk` 70.1 ps at SS, 80.2 ps with the macro pins (run L, routed) | 6cc56f9, run O, `scripts/targets/clock_skew.tcl`; 0932288, run N; dbe0818, run L |
 | Port register skew (sign-off) | at most 50 ps from the mean (250 ps in shift) | not reported on run N (its sign-off stopped before the `clocks` group); passes in func and shift (L sign-off) | dbe0818, L sign-off, sign-off `clocks` |
-| Ring registers from their mean | within 40 ps | 29.9 ps at SS, 24.2 ps at FF (run N, routed); 17.6 ps at SS (run L, routed) | 0932288, run N, `scripts/targets/clock_skew.tcl` |
-| `ctl_clk` insertion against `core_clk` | within 30 ps | -24.4 ps at SS, -34.4 ps at FF (run N, routed); -42.2 ps at SS, -43.3 ps at FF (run L, routed) | 0932288, run N, `scripts/targets/clock_skew.tcl`; dbe0818, run L |
-| Shift hold with `scan_en` free | slack not negative | +7.5 ps at SS, +0.1 ps at FF; shift setup 1,395.2 ps at SS; all 15,056 register clock pins reached by the tester clock (run N, routed) | 0932288, run N, `scripts/targets/shift_timing.tcl` |
-| Scan chains | 16, counts within 10% | 16 chains of 939 and 940, none ending on a synchronizer first stage (run N, routed) | 0932288, run N, `scripts/targets/scan_chains.tcl` |
-| Scan shift simulation | every chain shifts | 16 of 16 chains on run N's routed netlist (312 s in Icarus) | 0932288, run N, `tests/scan_shift/run.sh` |
-| SLVT share of cells | at most 28% | 10.47% routed (run N); 9.37% (run L) | 0932288, run N, `scripts/targets/slvt_share.tcl` |
-| Hold buffer area | under 10% of cell area | 4.28% routed (run N, `HB4xp67` hold buffers); 3.99% (run L) | 0932288, run N, `scripts/targets/hold_share.tcl` |
-| Utilization | about 50% | 57.7% routed (run N); 57.1% (run L) | 0932288, run N, `scripts/targets/utilization.tcl` |
-| Clock trunk below M6 | none | 577 of 3,222 trunk nets with wire below M6 (run N, routed); 567 of 3,096 (run L) | 0932288, run N, `scripts/targets/clock_trunk.tcl` |
-| Transition | 75 ps signal, 45 ps clock | 730 signal pins over at SS, 346 at TT, 257 at FF, worst 237.4 ps on `wire92906/A` (N sign-off); every clock net pin: 292 of 26,370 over 45 ps at SS (worst 160.3 ps on `clkload26/A`), 176 at TT, 115 at FF, 48, 12 and 3 of them register or macro clock pins (run N, routed); sign-off's register clock pin check at TT not reported on run N (3 of 14,423 pins at 88.8 ps in the L sign-off) | e4a8c2e, N sign-off, sign-off `electrical`; 0932288, run N, `scripts/targets/clock_transition.tcl`; dbe0818, L sign-off |
+| Ring registers from their mean | within 40 ps | 20.7 ps at SS, 11.2 ps at FF (run O, routed); 29.9 ps at SS (run N, routed) | 6cc56f9, run O, `scripts/targets/clock_skew.tcl`; 0932288, run N |
+| `ctl_clk` insertion against `core_clk` | within 30 ps | -25.6 ps at SS, -33.8 ps at FF (run O, routed); -24.4 ps at SS, -34.4 ps at FF (run N, routed) | 6cc56f9, run O, `scripts/targets/clock_skew.tcl`; 0932288, run N |
+| Shift hold with `scan_en` free | slack not negative | +10.1 ps at SS, -6.8 ps at FF (the `result_space` to heap arbiter hold miss); shift setup 1,565.6 ps at SS; all 15,068 register clock pins reached by the tester clock (run O, routed); +7.5 ps at SS, +0.1 ps at FF (run N, routed) | 6cc56f9, run O, `scripts/targets/shift_timing.tcl`; 0932288, run N |
+| Scan chains | 16, counts within 10% | 16 chains of 940 and 941, none ending on a synchronizer first stage (run O, routed) | 6cc56f9, run O, `scripts/targets/scan_chains.tcl` |
+| Scan shift simulation | every chain shifts | 16 of 16 chains on run O's routed netlist (274 s in Icarus) | 6cc56f9, run O, `tests/scan_shift/run.sh` |
+| SLVT share of cells | at most 28% | 8.79% routed (run O); 10.47% (run N) | 6cc56f9, run O, `scripts/targets/slvt_share.tcl`; 0932288, run N |
+| Hold buffer area | under 10% of cell area | 3.59% routed (run O, `HB4xp67` hold buffers); 4.28% (run N) | 6cc56f9, run O, `scripts/targets/hold_share.tcl`; 0932288, run N |
+| Utilization | about 50% | 57.5% routed (run O); 57.7% (run N) | 6cc56f9, run O, `scripts/targets/utilization.tcl`; 0932288, run N |
+| Clock trunk below M6 | none | 490 trunk nets with wire below M6 (run O, routed); 577 of 3,222 (run N, routed) | 6cc56f9, run O, `scripts/targets/clock_trunk.tcl`; 0932288, run N |
+| Transition | 75 ps signal, 45 ps clock | 721 signal pins over at SS, 359 at TT, 295 at FF, worst 182.6 ps on `wire94657/A` (O slack sign-off); 730, 346 and 257, worst 237.4 ps (N sign-off); every clock net pin: 247 of 25,406 over 45 ps at SS (worst 141.9 ps on a lane 0 crossbar data gate copy's net), 126 at TT, 87 at FF (run O, routed); 292 of 26,370 at SS (run N, routed); sign-off's register clock pin check at TT not reported on run N (3 of 14,423 pins at 88.8 ps in the L sign-off) | 6cc56f9, O slack sign-off, sign-off `electrical`; 6cc56f9, run O, `scripts/targets/clock_transition.tcl`; e4a8c2e, N sign-off; 0932288, run N; dbe0818, L sign-off |
 | Static IR drop per rail | at most 1.0% (block share of 2%) | not reported on run N (its sign-off stopped before the `ir` group); VDD 0.68% (4.77 mV), VSS 0.81% (5.70 mV) (L sign-off) | dbe0818, L sign-off, sign-off `ir` |
 | Routing, DRC, LVS | clean | run O: one M6 short left when the router stopped at 40 passes (`build/flowO/5_2_route_drc.rpt`); run N: detailed route clean after 33 of at most 40 passes; sign-off DRC and LVS pass, the `routing` group not reported before the run stopped (N sign-off); routing, DRC and LVS pass (L sign-off) | a325209, run O; e4a8c2e, N sign-off; dbe0818, L sign-off |
 
@@ -74,7 +74,7 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 | `bash tests/targets_bad/run.sh DB.odb` | Each target script run on a bad copy of a database, to show that it fails |
 | `bash tests/vt_swap_bad/run.sh` | The routed repair's own checks (flavor abstracts alike, only flavors changed) on a good input and four bad ones; part of `make ci`. `tests/vt_swap_bad/wires.tcl` shows the wire check failing on a routed database after an extraction (it needs a routed database, so it is not in CI) |
 
-Every stage reruns when the content of its inputs changes. `build/` is a work folder and can be a link to a cache folder.
+Every repair of the routed design is a stage of the flow (`make eco`); no ECO or metal-change script or patch lies outside it. Every stage reruns when the content of its inputs changes. `build/` is a work folder and can be a link to a cache folder.
 
 ## Layout of the repository
 
@@ -97,11 +97,11 @@ Every stage reruns when the content of its inputs changes. `build/` is a work fo
 - Sign-off: run O, the layout of the RTL of a325209, needs its views and the full sign-off with `--record` from a clean clone; run N's full sign-off was stopped before its verdict (see the status above). Release 1.0 (be7a837) stays released, not signed off.
 - Run O's detailed route: one M6 short between `beat_data[124]` and `net81823` at (180.95, 18.56) um over the east edge of staging macro 3 was left when the router stopped at its 40 passes (`runs/30_run_o.rst`); it needs a scripted repair on the routed database (or a route that ends clean), or the `routing` and `drc` groups fail.
 - Setup and hold: -59.9 ps at SS on 41 endpoints (N sign-off), 20 of them the lanes' result queue counters, which a325209 takes off the segment compare; 12 are `u_bucket.heap_used` (-24.3 ps), 7 clock gate enables (worst the bucket heap gate at -58.4 ps), and `u_bucket.probe_candidate` is at -42.6 ps. On run O the routed repair's own timing of the extraction leaves setup at -5.97 ps on one endpoint (`u_bucket.last_store` to `u_bucket.claimed_word[24]`) and hold at -6.83 ps on two (`g_lane[1].u_lane.result_space` to `u_heap.g_bank[1].priority_mask[1]`), where its hold swaps were undone for setup; the sign-off's `slack` group has not judged run O.
-- Signal transitions: 730 pins over 75 ps at SS, 346 at TT and 257 at FF (N sign-off), worst 237.4 ps on `wire92906/A`, against run L's 583 at SS.
-- Clock transitions: the project's `clock_transition` script holds every pin of every clock net to 45 ps. On run N, routed: 292 pins over at SS on 76 nets (worst 160.3 ps on `clkload26/A`, a lane 2 crossbar data gate copy's net), 176 at TT and 115 at FF, 48, 12 and 3 of them register or macro clock pins; listed in `signoff/pending`. The worst nets are long wires on the tree that no driver size mends: `ring_clk`'s leaf feed (one `BUFx24` driving 16 leaf buffers about 85 um away), the bucket claim gate's output, a `core_clk` level-2 net of 115 um and far leaf split buffers fed from delay chains. They need a buffer part way, as run K15's feed buffer gave far leaf split buffers (branch k15 was never landed and is not in the repository). The clock driver sizing at the route balance stage (0a300bd, 642b03a) did not bring the count down (run N against run L's 258 at SS).
-- Clock skew: `core_clk` 94.9 ps at SS at the registers and 102.3 ps with the macro pins (target 80 ps), the same before the routed repair; not diagnosed. `ctl_clk`'s insertion is 24.4 ps under `core_clk`'s at SS and 34.4 ps at FF (target within 30 ps), after the route balance stage's rebalance added one delay step. The integration notes give the skew between the two clock pins that the block's slack allows (`ctl_clk` from 14.6 ps early to 15.5 ps late).
+- Signal transitions: 721 pins over 75 ps at SS, 359 at TT and 295 at FF (O slack sign-off), worst 182.6 ps on `wire94657/A`, against run N's 730 and run L's 583 at SS.
+- Clock transitions: the project's `clock_transition` script holds every pin of every clock net to 45 ps. On run O, routed: 247 pins over at SS, 126 at TT and 87 at FF, worst 141.9 ps at SS on a lane 0 crossbar data gate copy's net and the `ring_clk` leaf feed at 95 ps. On run N, routed: 292 pins over at SS on 76 nets (worst 160.3 ps on `clkload26/A`, a lane 2 crossbar data gate copy's net), 176 at TT and 115 at FF, 48, 12 and 3 of them register or macro clock pins; listed in `signoff/pending`. The worst nets are long wires on the tree that no driver size mends: `ring_clk`'s leaf feed (one `BUFx24` driving 16 leaf buffers about 85 um away), the bucket claim gate's output, a `core_clk` level-2 net of 115 um and far leaf split buffers fed from delay chains. They need a buffer part way, as run K15's feed buffer gave far leaf split buffers (branch k15 was never landed and is not in the repository). The clock driver sizing at the route balance stage (0a300bd, 642b03a) did not bring the count down (run N against run L's 258 at SS).
+- Clock skew: `core_clk` 94.2 ps at SS at the registers and 97.2 ps with the macro pins on run O (94.9 and 102.3 ps on run N; target 80 ps); not diagnosed. `ctl_clk`'s insertion is 25.6 ps under `core_clk`'s at SS and 33.8 ps at FF on run O (24.4 and 34.4 ps on run N; target within 30 ps). The integration notes give the skew between the two clock pins that the block's slack allows (`ctl_clk` from 14.6 ps early to 15.5 ps late).
 - Hand-off views: the FF model's clock to output on 23 `ring_out` ports is 4.0 to 4.4% later than the block's timing, against the comparison's 4%, so `flow/views.sh` fails (the models are committed as built, 9f65401).
 - Coverage: two branches of `rtl/hje_control.sv` (the hold branches of the event counters and the sticky overflow) are reached only with the scan test enable, since their gates open only for an event, a clear start or the reset.
-- Clock trunk: 577 of 3,222 trunk nets have wire below M6 on run N, many of them a single leg of 1 to 2 um from a pin, outside the script's 1.0 um pin access window.
+- Clock trunk: 490 trunk nets have wire below M6 on run O and 577 of 3,222 on run N, many of them a single leg of 1 to 2 um from a pin, outside the script's 1.0 um pin access window.
 - Run N's folder matches the flow files of HEAD apart from a comment in `flow/slew_sizing.tcl` (8439175), so `make gds` on it would run the route balance stage and every later stage again.
 - The placed design holds about 101,000 cells after routing against the planned 50,000, most of the difference being buffers that the flow inserted (specification section Buffers added by the flow).

@@ -54,6 +54,7 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | grt-N | dbe62aa (flow 642b03a) | global route, from an empty folder: lane result queue of four places, clock drivers stepped up and `ctl_clk` rebalanced at the route balance stage | -52.84 (global route) | -3.35 | +1.03 | none | | 44,081 design area, 58% | [run N](29_run_n.rst) |
 | route-N | dbe62aa (flow 642b03a, routed repair 5c1218d, views 9f65401) | detailed route, routed repair with clock gate swaps, fill, GDS, views; full sign-off with `--record` from a clean clone of e4a8c2e, stopped by the session's end before its verdict (20 groups passed, slack and electrical open) | -59.9 (sign-off, SS) | -1.06 | +0.09 (FF) | none | 0 router violations after 33 passes (1:58:57, 39.5 GB peak) | 57.7% | [run N](29_run_n.rst) |
 | grt-O | a325209 (flow 642b03a) | global route, from an empty folder: lane result queue judged one cycle later | -33.14 (global route) | -0.82 | -2.89 | none | | 43,958 design area, 58% | [run O](30_run_o.rst) |
+| route-O | a325209 (flow 642b03a) | detailed route stopped at 40 passes with one M6 short, routed repair, fill, GDS; sign-off `slack` and `electrical` groups only | -5.97 (sign-off, SS) | -0.006 | -6.83 (FF) | none | 1 router violation (M6 short) after 40 passes (3:44:57) | 57.5% utilization | [run O](30_run_o.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
