@@ -10,10 +10,12 @@ compare no longer reaches the queue's counters and space flag. The function sign
 (`signoff run signoff/hje.toml -j 4 --only lock,design,bench,coverage,mutants`). Its layout is run O
 (`runs/30_run_o.rst`), run N's flow from an empty folder: at global route the queue's registers hold at least
 +82 ps where run N's missed by up to 31 ps on the same estimate; the detailed router stopped at its limit of 40
-passes with one M6 short left (over the east edge of staging macro 3); the routed repair left one setup
-endpoint at -5.97 ps and two hold endpoints at -6.83 ps on its own timing of the extraction; fill and GDS
-followed. Run O has no full sign-off yet, its views are not built, and the short needs a routed repair of its
-own. The last layout with a sign-off is run N (`runs/29_run_n.rst`), of the RTL of dbe62aa: the full sign-off
+passes with one M6 short left (over the east edge of staging macro 3); the routed repair, fill and GDS
+followed. The sign-off's `slack` and `electrical` groups on run O give setup -5.97 ps at SS on one endpoint
+(no queue register among the misses; run N's sign-off had 41 misses, 20 of them the queue's counters) and
+hold -6.83 ps at FF on two, and 721 signal pins over the transition limit at SS. Run O has no full sign-off
+yet, its views are not built, and the short and the hold miss need a routed repair. The last layout with a
+full sign-off run is run N (`runs/29_run_n.rst`), of the RTL of dbe62aa: the full sign-off
 with `--record` from a clean clone of e4a8c2e (`signoff run signoff/hje.toml -D flow=build/flowN -j 12
 --record`) was stopped by the end of a session after about 5,100 s, with 20 groups passed, slack (setup -59.9
 ps on 41 endpoints) and electrical (730 pins at SS) open on their pending rows, and the timing audits, static
