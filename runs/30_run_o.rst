@@ -216,3 +216,10 @@ What is left
 - The hold miss from ``g_lane[1].u_lane.result_space`` into the heap arbiter (-6.83 ps at FF) and the setup
   miss into ``u_bucket.claimed_word[24]`` (-5.97 ps at SS).
 - The views of run O, then the full sign-off with ``--record`` from a clean clone.
+
+The ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``corners`` and ``parasitics`` groups ran on the
+same folder (``--only clocks,sdc,constrained,exceptions,corners,parasitics --out build/so_timO``, 1,910 s):
+``parasitics`` (3 of 3), ``corners`` (11 of 11), ``exceptions`` (3 of 3), ``constrained`` (19 of 19) and
+``sdc`` (24 of 24) passed, and ``clocks`` passed 17 of 19 items, the port register windows among them, and was
+open on its pending row for the register clock pin transition at TT: 49.3 ps against 45 ps on 1 of 15,047
+pins, ``u_xbar.g_lane[0].data[197]`` (88.8 ps on 3 pins in run L's sign-off).

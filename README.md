@@ -27,7 +27,7 @@ are run N's (9f65401). The outline is 390.96 x 195.48 um (core).
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`); run F is `build/flowF` at 0e860e6 (`runs/15_run_f.rst`); runs G and H are `build/flowG` at aa85b44 and `build/flowH` at 58be8c0 (`runs/17_run_g.rst`). Run O is `build/flowO`, the RTL of a325209 with the flow of 642b03a and its routed repair, from an empty folder (`runs/30_run_o.rst`), and "run O, routed" names the project's target scripts on its final database at 6cc56f9, and "O slack sign-off" is the sign-off command's `slack` and `electrical` groups on its folder from the working checkout at 6cc56f9 (`signoff run signoff/hje.toml -D flow=build/flowO -j 8 --only slack,electrical`). Run N is `build/flowN`, the RTL of dbe62aa with the flow of 642b03a and the routed repair of 5c1218d (`runs/29_run_n.rst`); "N sign-off" is the full sign-off command with `--record` from a clean clone (see the status above), and "run N, routed" names the project's target scripts on its final database. Run L is `build/flowL`, the RTL of 8f05def with the flow of 752879e (`runs/28_run_l.rst`); "L sign-off" is the sign-off command run on its folder from the working checkout at dbe0818 with every group but the function groups, `rebuilt` and `record` (`signoff run signoff/hje.toml -D flow=build/flowL --only ...`), and "run L, routed" names the project's target scripts on its final database. Earlier sign-off figures are from the sign-off of run K11, on the RTL before 8f05def: a clean checkout of 1cf9058 on run K11's flow folder (`build/flowK`: run K11's detailed route, the routed repair by flavor swaps, fill and GDS; `runs/26_run_k11_route.rst`), named "K11 sign-off" below; "K6 sign-off" is the clean checkout of bda9481 on run K6's folder (`runs/25_run_k6_route.rst`). Release 1.0's figures are from the release run of run J at 15e8073 (`runs/22_run_j_release.rst`); run Jb is the same database with the repair's extraction in a session of its own (after the release). Older sign-off figures are from run Hr (run H's detailed route without the routed repair, configuration of 3929c36, `runs/18_run_h_route.rst`) and run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
+Figures come from the runs named, at the commit named. Runs 07 to 10 and the routed run B are the flow in `build/flowB` on the RTL of 2782c63 with the pins of e7ae7eb (records in `runs/`, the routed run in `runs/12_route_signoff.rst`); runs D and E are `build/flowD` and `build/flowE` at 873e13c (`runs/11_placement_timing.rst`); run F is `build/flowF` at 0e860e6 (`runs/15_run_f.rst`); runs G and H are `build/flowG` at aa85b44 and `build/flowH` at 58be8c0 (`runs/17_run_g.rst`). Run O is `build/flowO`, the RTL of a325209 with the flow of 642b03a and its routed repair, from an empty folder (`runs/30_run_o.rst`), and "run O, routed" names the project's target scripts on its final database at 6cc56f9, "O timing sign-off" is its `clocks`, `sdc`, `constrained`, `exceptions`, `corners` and `parasitics` groups from the same checkout (all pass but `clocks`, open on its pending row), and "O slack sign-off" is the sign-off command's `slack` and `electrical` groups on its folder from the working checkout at 6cc56f9 (`signoff run signoff/hje.toml -D flow=build/flowO -j 8 --only slack,electrical`). Run N is `build/flowN`, the RTL of dbe62aa with the flow of 642b03a and the routed repair of 5c1218d (`runs/29_run_n.rst`); "N sign-off" is the full sign-off command with `--record` from a clean clone (see the status above), and "run N, routed" names the project's target scripts on its final database. Run L is `build/flowL`, the RTL of 8f05def with the flow of 752879e (`runs/28_run_l.rst`); "L sign-off" is the sign-off command run on its folder from the working checkout at dbe0818 with every group but the function groups, `rebuilt` and `record` (`signoff run signoff/hje.toml -D flow=build/flowL --only ...`), and "run L, routed" names the project's target scripts on its final database. Earlier sign-off figures are from the sign-off of run K11, on the RTL before 8f05def: a clean checkout of 1cf9058 on run K11's flow folder (`build/flowK`: run K11's detailed route, the routed repair by flavor swaps, fill and GDS; `runs/26_run_k11_route.rst`), named "K11 sign-off" below; "K6 sign-off" is the clean checkout of bda9481 on run K6's folder (`runs/25_run_k6_route.rst`). Release 1.0's figures are from the release run of run J at 15e8073 (`runs/22_run_j_release.rst`); run Jb is the same database with the repair's extraction in a session of its own (after the release). Older sign-off figures are from run Hr (run H's detailed route without the routed repair, configuration of 3929c36, `runs/18_run_h_route.rst`) and run B at efd3e4a, recorded in `runs/signoff.csv`. Timing before detailed routing uses placement or global-route parasitics, so it is not a sign-off figure. The macros' timing views are typical only, so every figure that rests on them is an estimate.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Setup at SS, `func`, derated | slack not negative | -5.97 ps on 1 of 18,567 endpoints, `u_bucket.last_store` to `u_bucket.claimed_word[24]`, none of them a lane result queue register (O slack sign-off); -59.9 ps routed, 41 of 18,551 endpoints, -1.06 ns in all, 20 of them the lanes' result queue counters (worst `u_xbar.g_lane[2].data[169]` to `g_lane[2].u_lane.waiting_tail[1]`), 12 `u_bucket.heap_used`, 7 clock gate enables (N sign-off); -66.5 ps on 32 endpoints, 31 of them clock gate enables (L sign-off) | 6cc56f9, O slack sign-off, sign-off `slack`; e4a8c2e, N sign-off; dbe0818, L sign-off |
 | Hold, every mode and corner | slack not negative | -6.83 ps at FF in func and shift on 2 endpoints, `g_lane[1].u_lane.result_space` to `u_heap.g_bank[1].priority_mask[1]` and `[3]` (O slack sign-off); met: +0.09 ps at FF in func and shift (`g_lane[1].u_lane.expected[197]`), +4.3 ps at TT, +9.5 ps at SS in func and +7.5 ps in shift (N sign-off); met at +0.07 ps at FF (L sign-off) | 6cc56f9, O slack sign-off; e4a8c2e, N sign-off, sign-off `slack` |
 | Skew per domain | at most 80 ps | `core_clk` 94.2 ps at SS and 71.6 ps at FF, 97.2 and 83.6 ps with the macro pins; `ctl_clk` 41.7 ps, `ring_clk` 34.6 ps at SS (run O, routed); `core_clk` 94.9 ps at SS, 102.3 ps with the macro pins (run N, routed); `core_clk` 70.1 ps at SS, 80.2 ps with the macro pins (run L, routed) | 6cc56f9, run O, `scripts/targets/clock_skew.tcl`; 0932288, run N; dbe0818, run L |
-| Port register skew (sign-off) | at most 50 ps from the mean (250 ps in shift) | not reported on run N (its sign-off stopped before the `clocks` group); passes in func and shift (L sign-off) | dbe0818, L sign-off, sign-off `clocks` |
+| Port register skew (sign-off) | at most 50 ps from the mean (250 ps in shift) | passes in func and shift (O timing sign-off: the `clocks` group on run O, open only on the register clock pin transition at TT, 49.3 ps on 1 of 15,047 pins); not reported on run N; passes (L sign-off) | 6cc56f9, O timing sign-off, sign-off `clocks`; dbe0818, L sign-off |
 | Ring registers from their mean | within 40 ps | 20.7 ps at SS, 11.2 ps at FF (run O, routed); 29.9 ps at SS (run N, routed) | 6cc56f9, run O, `scripts/targets/clock_skew.tcl`; 0932288, run N |
 | `ctl_clk` insertion against `core_clk` | within 30 ps | -25.6 ps at SS, -33.8 ps at FF (run O, routed); -24.4 ps at SS, -34.4 ps at FF (run N, routed) | 6cc56f9, run O, `scripts/targets/clock_skew.tcl`; 0932288, run N |
 | Shift hold with `scan_en` free | slack not negative | +10.1 ps at SS, -6.8 ps at FF (the `result_space` to heap arbiter hold miss); shift setup 1,565.6 ps at SS; all 15,068 register clock pins reached by the tester clock (run O, routed); +7.5 ps at SS, +0.1 ps at FF (run N, routed) | 6cc56f9, run O, `scripts/targets/shift_timing.tcl`; 0932288, run N |
