@@ -84,18 +84,15 @@ global-route: cts
 	  flow/route_overflow.tcl $(TIMED_COMMON) \
 	  -- $(OPENROAD) flow/5_1_global_route.tcl
 
-# The repair stage routes again the nets of the shorts that the detailed route left (flow/5_2_route_repair.tcl).
 detail-route: global-route
 	$(STAGE) 5_2_detail_route $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_DIR)/5_1_global_route.key flow/5_2_detail_route.tcl $(TIMED_COMMON) \
 	  -- $(OPENROAD) flow/5_2_detail_route.tcl
-	$(STAGE) 5_2_route_repair $(FLOW_DIR)/5_2_route_repair.odb $(FLOW_DIR)/5_2_detail_route.key flow/5_2_route_repair.tcl \
-	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_2_route_repair.tcl
 
 # Repair on the routed design, on the path to the GDS
 # Threshold voltage swaps only, so that every wire stays as routed (flow/5_3_eco.tcl says why).
 # The extraction has a session of its own (flow/5_3_extract.tcl says why).
 eco: detail-route
-	$(STAGE) 5_3_extract $(FLOW_DIR)/5_3_eco_before.spef $(FLOW_DIR)/5_2_route_repair.key flow/5_3_extract.tcl \
+	$(STAGE) 5_3_extract $(FLOW_DIR)/5_3_eco_before.spef $(FLOW_DIR)/5_2_detail_route.key flow/5_3_extract.tcl \
 	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_extract.tcl
 	$(STAGE) 5_3_eco $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_extract.key flow/5_3_eco.tcl flow/vt_swap.tcl \
 	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_eco.tcl
