@@ -7,21 +7,18 @@ The RTL was frozen at 2782c63 and changed six times since (specification, sectio
 (dbe62aa) gave each lane's result queue four places, so that probes with two candidates keep the probe rate; the
 sixth (a325209) judges each last segment's compare one cycle later, from registers, so that the segment
 compare no longer reaches the queue's counters and space flag. The function sign-off groups pass on a325209
-(`signoff run signoff/hje.toml -j 4 --only lock,design,bench,coverage,mutants`). Its layout is run O
-(`runs/30_run_o.rst`), run N's flow from an empty folder: at global route the queue's registers hold at least
-+82 ps where run N's missed by up to 31 ps on the same estimate; the detailed router stopped at its limit of 40
-passes with one M6 short left (over the east edge of staging macro 3); the routed repair, fill and GDS
-followed. The sign-off's `slack` and `electrical` groups on run O give setup -5.97 ps at SS on one endpoint
-(no queue register among the misses; run N's sign-off had 41 misses, 20 of them the queue's counters) and
-hold -6.83 ps at FF on two, and 721 signal pins over the transition limit at SS. Run O has no full sign-off
-yet, its views are not built, and the short and the hold miss need a routed repair. The last layout with a
-full sign-off run is run N (`runs/29_run_n.rst`), of the RTL of dbe62aa: the full sign-off
-with `--record` from a clean clone of e4a8c2e (`signoff run signoff/hje.toml -D flow=build/flowN -j 12
---record`) was stopped by the end of a session after about 5,100 s, with 20 groups passed, slack (setup -59.9
-ps on 41 endpoints) and electrical (730 pins at SS) open on their pending rows, and the timing audits, static
-drop, clocks, routing, constraint and goal groups not reported. So `runs/signoff.csv` still holds run L's full
-sign-off (SIGNOFF OPEN, 26 passed, from a clean clone of 0ff6c83, `runs/28_run_l.rst`), and the committed views
-are run N's (9f65401). The outline is 390.96 x 195.48 um (core).
+(`signoff run signoff/hje.toml -j 4 --only lock,design,bench,coverage,mutants`, and again with `size` and
+`--record` at efed1e1). Its layout is run O (`runs/30_run_o.rst`), made again from an empty folder at 706d51f
+with the same figures at every stage (`runs/31_run_o_short.rst`): the detailed router stops at its limit of 40
+passes with one M6 short between `beat_data[124]` and `net81823` over the east edge of staging macro 3, so
+sign-off's `routing` and `lvs` groups fail on it (pending rows); a stage that routed the two nets again
+failed in the router (efed1e1, taken out in f384a77). The sign-off's `slack` group on run O gives setup
+-5.97 ps at SS on one endpoint and hold -6.83 ps at FF on two, and `electrical` 721 signal pins over the
+transition limit at SS. Run O has no full sign-off and its views are not built. `runs/signoff.csv` holds run
+L's full sign-off figures (`runs/28_run_l.rst`) but for those renewed on run O with `--record`: the synthesis
+cell count and the bench figures (`--only lock,design,bench,coverage,mutants,size` at efed1e1), and the
+areas, slacks and exception counts (`--only placement,slack,exceptions` at f384a77). The committed views are
+run N's (9f65401). The outline is 390.96 x 195.48 um (core).
 
 ![Routed layout of hje, run O](runs/hje_route_O.png)
 
@@ -53,7 +50,7 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Clock trunk below M6 | none | 490 trunk nets with wire below M6 (run O, routed); 577 of 3,222 (run N, routed) | 6cc56f9, run O, `scripts/targets/clock_trunk.tcl`; 0932288, run N |
 | Transition | 75 ps signal, 45 ps clock | 721 signal pins over at SS, 359 at TT, 295 at FF, worst 182.6 ps on `wire94657/A` (O slack sign-off); 730, 346 and 257, worst 237.4 ps (N sign-off); every clock net pin: 247 of 25,406 over 45 ps at SS (worst 141.9 ps on a lane 0 crossbar data gate copy's net), 126 at TT, 87 at FF (run O, routed); 292 of 26,370 at SS (run N, routed); sign-off's register clock pin check at TT not reported on run N (3 of 14,423 pins at 88.8 ps in the L sign-off) | 6cc56f9, O slack sign-off, sign-off `electrical`; 6cc56f9, run O, `scripts/targets/clock_transition.tcl`; e4a8c2e, N sign-off; 0932288, run N; dbe0818, L sign-off |
 | Static IR drop per rail | at most 1.0% (block share of 2%) | not reported on run N (its sign-off stopped before the `ir` group); VDD 0.68% (4.77 mV), VSS 0.81% (5.70 mV) (L sign-off) | dbe0818, L sign-off, sign-off `ir` |
-| Routing, DRC, LVS | clean | run O: one M6 short left when the router stopped at 40 passes (`build/flowO/5_2_route_drc.rpt`); run N: detailed route clean after 33 of at most 40 passes; sign-off DRC and LVS pass, the `routing` group not reported before the run stopped (N sign-off); routing, DRC and LVS pass (L sign-off) | a325209, run O; e4a8c2e, N sign-off; dbe0818, L sign-off |
+| Routing, DRC, LVS | clean | run O: one M6 short between `beat_data[124]` and `net81823` at (180.95, 18.56) to (181.61, 18.59) um, left when the router stopped at 40 passes (`build/flow/5_2_route_drc.rpt`, the same after run O's route was made again); sign-off's `routing` and `lvs` groups were not run on it here; run N: detailed route clean after 33 of at most 40 passes, sign-off DRC and LVS pass (N sign-off); routing, DRC and LVS pass (L sign-off) | 706d51f, run O again (`runs/31_run_o_short.rst`); e4a8c2e, N sign-off; dbe0818, L sign-off |
 
 The picture shows run O's final database (`scripts/picture.tcl` on `build/flowO/6_final.odb` at 6cc56f9), on the floorplan of every run since run B: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
 
@@ -97,8 +94,8 @@ Every repair of the routed design is a stage of the flow (`make eco`); no ECO or
 ## Open items
 
 - Sign-off: run O, the layout of the RTL of a325209, needs its views and the full sign-off with `--record` from a clean clone; run N's full sign-off was stopped before its verdict (see the status above). Release 1.0 (be7a837) stays released, not signed off.
-- Run O's detailed route: one M6 short between `beat_data[124]` and `net81823` at (180.95, 18.56) um over the east edge of staging macro 3 was left when the router stopped at its 40 passes (`runs/30_run_o.rst`); it needs a scripted repair on the routed database (or a route that ends clean), or the `routing` and `drc` groups fail.
-- Setup and hold: -59.9 ps at SS on 41 endpoints (N sign-off), 20 of them the lanes' result queue counters, which a325209 takes off the segment compare; 12 are `u_bucket.heap_used` (-24.3 ps), 7 clock gate enables (worst the bucket heap gate at -58.4 ps), and `u_bucket.probe_candidate` is at -42.6 ps. On run O the routed repair's own timing of the extraction leaves setup at -5.97 ps on one endpoint (`u_bucket.last_store` to `u_bucket.claimed_word[24]`) and hold at -6.83 ps on two (`g_lane[1].u_lane.result_space` to `u_heap.g_bank[1].priority_mask[1]`), where its hold swaps were undone for setup; the sign-off's `slack` group has not judged run O.
+- Run O's detailed route: one M6 short between `beat_data[124]` and `net81823` at (180.95, 18.56) um over the east edge of staging macro 3 is left when the router stops at its 40 passes, so sign-off's `routing` and `lvs` groups fail (pending rows `hje:routing:shorts`, `hje:routing:rules/Short/M6`, `hje:lvs:shorts`). Every M6 track across the short's span is taken by other nets, and routing the two nets again on the routed database stopped in the router with DRT-1231 on a scan enable pin, with and without `-no_pin_access` (`runs/31_run_o_short.rst`). The next try is a route that ends clean, by a change before the detailed route.
+- Setup and hold: -59.9 ps at SS on 41 endpoints (N sign-off), 20 of them the lanes' result queue counters, which a325209 takes off the segment compare; 12 are `u_bucket.heap_used` (-24.3 ps), 7 clock gate enables (worst the bucket heap gate at -58.4 ps), and `u_bucket.probe_candidate` is at -42.6 ps. On run O the routed repair's own timing of the extraction leaves setup at -5.97 ps on one endpoint (`u_bucket.last_store` to `u_bucket.claimed_word[24]`) and hold at -6.83 ps on two (`g_lane[1].u_lane.result_space` to `u_heap.g_bank[1].priority_mask[1]`), where its hold swaps were undone for setup; the sign-off's `slack` group gives the same two figures (pending rows).
 - Signal transitions: 721 pins over 75 ps at SS, 359 at TT and 295 at FF (O slack sign-off), worst 182.6 ps on `wire94657/A`, against run N's 730 and run L's 583 at SS.
 - Clock transitions: the project's `clock_transition` script holds every pin of every clock net to 45 ps. On run O, routed: 247 pins over at SS, 126 at TT and 87 at FF, worst 141.9 ps at SS on a lane 0 crossbar data gate copy's net and the `ring_clk` leaf feed at 95 ps. On run N, routed: 292 pins over at SS on 76 nets (worst 160.3 ps on `clkload26/A`, a lane 2 crossbar data gate copy's net), 176 at TT and 115 at FF, 48, 12 and 3 of them register or macro clock pins; listed in `signoff/pending`. The worst nets are long wires on the tree that no driver size mends: `ring_clk`'s leaf feed (one `BUFx24` driving 16 leaf buffers about 85 um away), the bucket claim gate's output, a `core_clk` level-2 net of 115 um and far leaf split buffers fed from delay chains. They need a buffer part way, as run K15's feed buffer gave far leaf split buffers (branch k15 was never landed and is not in the repository). The clock driver sizing at the route balance stage (0a300bd, 642b03a) did not bring the count down (run N against run L's 258 at SS).
 - Clock skew: `core_clk` 94.2 ps at SS at the registers and 97.2 ps with the macro pins on run O (94.9 and 102.3 ps on run N; target 80 ps); not diagnosed. `ctl_clk`'s insertion is 25.6 ps under `core_clk`'s at SS and 33.8 ps at FF on run O (24.4 and 34.4 ps on run N; target within 30 ps). The integration notes give the skew between the two clock pins that the block's slack allows (`ctl_clk` from 14.6 ps early to 15.5 ps late).

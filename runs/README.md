@@ -55,6 +55,7 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | route-N | dbe62aa (flow 642b03a, routed repair 5c1218d, views 9f65401) | detailed route, routed repair with clock gate swaps, fill, GDS, views; full sign-off with `--record` from a clean clone of e4a8c2e, stopped by the session's end before its verdict (20 groups passed, slack and electrical open) | -59.9 (sign-off, SS) | -1.06 | +0.09 (FF) | none | 0 router violations after 33 passes (1:58:57, 39.5 GB peak) | 57.7% | [run N](29_run_n.rst) |
 | grt-O | a325209 (flow 642b03a) | global route, from an empty folder: lane result queue judged one cycle later | -33.14 (global route) | -0.82 | -2.89 | none | | 43,958 design area, 58% | [run O](30_run_o.rst) |
 | route-O | a325209 (flow 642b03a) | detailed route stopped at 40 passes with one M6 short, routed repair, fill, GDS; sign-off `slack` and `electrical` groups only | -5.97 (sign-off, SS) | -0.006 | -6.83 (FF) | none | 1 router violation (M6 short) after 40 passes (3:44:57) | 57.5% utilization | [run O](30_run_o.rst) |
+| route-O again | a325209 (flow of 706d51f, then f384a77 from the extraction on) | run O made again from an empty folder: the same figures at every stage and the same short; a route repair stage (efed1e1) stopped in the router with DRT-1231; sign-off `placement`, `slack` and `exceptions` with `--record` | -5.97 (routed repair's timing, SS) | -0.006 | -6.83 (FF) | none | 1 router violation (M6 short) after 40 passes (3:30:50) | | [run O again](31_run_o_short.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
