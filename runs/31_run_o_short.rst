@@ -58,3 +58,14 @@ The rest of the flow
 ``make gds`` at f384a77 then ran the extraction (97 s), the routed repair (519 s), fill (90 s) and the GDS
 (28 s) on the detailed route with its short. The routed repair's own timing gives run O's figures: setup
 -5.97 ps on one endpoint after the repair, hold -6.83 ps.
+
+Sign-off figures renewed
+------------------------
+
+``signoff run signoff/hje.toml -D flow=build/flow -j 12 --only placement,slack,exceptions --out build/so_rec
+--record`` at d60e377 on this folder: SIGNOFF PARTIAL, ``placement`` (4 of 4) and ``exceptions`` (3 of 3,
+1,530 s) pass, ``slack`` open on its pending rows (setup -5.97 ps at SS on one endpoint, hold -6.83 ps at FF on
+two). It wrote cell_area_um2 = 14,345, excepted_endpoints = 15,059, setup_slack_ns = -0.005971 and
+hold_slack_ns = -0.006829 to ``runs/signoff.csv``; synth_cells = 53,767 came from ``--only
+lock,design,bench,coverage,mutants,size --record`` at efed1e1 (all six pass). The ``routing``, ``lvs``,
+``drc``, ``power`` and the other layout groups were not run in this session.
