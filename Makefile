@@ -84,15 +84,20 @@ global-route: cts
 	  flow/route_overflow.tcl $(TIMED_COMMON) \
 	  -- $(OPENROAD) flow/5_1_global_route.tcl
 
+# The wire ECO (flow/5_2_route_eco.py) moves the wires of the nets that the route's report lists in a short, by
+# its table, and checks the box around them with the router's rule check.
 detail-route: global-route
 	$(STAGE) 5_2_detail_route $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_DIR)/5_1_global_route.key flow/5_2_detail_route.tcl $(TIMED_COMMON) \
 	  -- $(OPENROAD) flow/5_2_detail_route.tcl
+	$(STAGE) 5_2_route_eco $(FLOW_DIR)/5_2_route_eco.odb $(FLOW_DIR)/5_2_detail_route.key flow/5_2_route_eco.sh \
+	  flow/5_2_route_eco.py flow/5_2_route_check.tcl flow/route_drc_compare.py $(STAGE_COMMON) \
+	  -- flow/5_2_route_eco.sh
 
 # Repair on the routed design, on the path to the GDS
 # Threshold voltage swaps only, so that every wire stays as routed (flow/5_3_eco.tcl says why).
 # The extraction has a session of its own (flow/5_3_extract.tcl says why).
 eco: detail-route
-	$(STAGE) 5_3_extract $(FLOW_DIR)/5_3_eco_before.spef $(FLOW_DIR)/5_2_detail_route.key flow/5_3_extract.tcl \
+	$(STAGE) 5_3_extract $(FLOW_DIR)/5_3_eco_before.spef $(FLOW_DIR)/5_2_route_eco.key flow/5_3_extract.tcl \
 	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_extract.tcl
 	$(STAGE) 5_3_eco $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_extract.key flow/5_3_eco.tcl flow/vt_swap.tcl \
 	  $(TIMED_COMMON) -- $(OPENROAD) flow/5_3_eco.tcl
@@ -168,6 +173,7 @@ ci:
 	BENCH_THREE_LANES_ONLY=1 BENCH_OUT=build/ci/bench bash tests/run_bench.sh || status=1; \
 	bash tests/reset_x/run.sh || status=1; \
 	bash tests/vt_swap_bad/run.sh || status=1; \
+	bash tests/route_eco_bad/run.sh || status=1; \
 	wait $$function_pid || status=1; \
 	cat build/ci/function.log; \
 	exit $$status

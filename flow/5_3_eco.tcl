@@ -10,7 +10,7 @@
 
 source flow/common.tcl
 source flow/vt_swap.tcl
-load_stage 5_2_detail_route both 1
+load_stage 5_2_route_eco both 1
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7
 

@@ -6,7 +6,7 @@
 # pins of the database missing from it (runs/22_run_j_release.rst). The repair session reads this SPEF.
 
 source flow/common.tcl
-load_stage 5_2_detail_route both 1
+load_stage 5_2_route_eco both 1
 set_routing_layers -signal M2-M7
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
