@@ -95,7 +95,7 @@ Detailed route
 ``make detail-route`` on 8 threads (stage 13,846 s, router 3:44:57, peak 39.3 GB). The first passes left fewer
 violations than run N's (46,919, 11,046 and 8,988 after the first three, against 50,942, 13,148 and 11,372),
 but from the seventh pass to the twelfth each pass took 8 to 20 minutes on one thread, on two clusters: M6
-shorts and spacings over the east edge of staging macro 3 (x 178 to 187 um, y 13 to 21 um, among ``beat_data``
+shorts and spacings over staging macro 3 (x 178 to 187 um, y 13 to 21 um, among ``beat_data``
 and buffer nets), and M2 to M4 shorts beside heap banks 5 and 6 (x 212 to 235 um, y 75 to 82 um), which
 cleared by the fourteenth pass. The counts after each pass were::
 
@@ -103,8 +103,8 @@ cleared by the fourteenth pass. The counts after each pass were::
   11 7 7 6 6 6 6 5 5 2 2 1 1 1 1 1 1 1 1 1
 
 The router stopped at its limit of 40 passes with one violation left, an M6 short between ``beat_data[124]``
-and ``net81823`` at (180.95, 18.56) to (181.61, 18.59) um, over the east edge of staging macro 3. Run N's route
-on the same floorplan ended clean after 33 passes. A count of the cells in the 30 x 30 um square at the pin
+and ``net81823`` at (180.95, 18.56) to (181.61, 18.59) um, over staging macro 3 (x 178.69 to 187.05 um).
+Run N's route on the same floorplan ended clean after 33 passes. A count of the cells in the 30 x 30 um square at the pin
 gap (x 170 to 200 um, y 0 to 30 um) on the two global-route databases gives 234 hold buffers and 2,038 other
 cells on run O against 238 and 1,975 on run N (``scripts/reports/cell_box.tcl``), so the hold buffers there are
 not what changed; what makes that corner harder on run O was not found.
@@ -212,7 +212,7 @@ shift simulation on its netlist:
 What is left
 ------------
 
-- The M6 short over staging macro 3, by a scripted repair on the routed database or a route that ends clean.
+- The M6 short over staging macro 3: the wire ECO stage of f295dd3 moves ``net81823`` off it (``runs/31_run_o_short.rst``).
 - The hold miss from ``g_lane[1].u_lane.result_space`` into the heap arbiter (-6.83 ps at FF) and the setup
   miss into ``u_bucket.claimed_word[24]`` (-5.97 ps at SS).
 - The views of run O, then the full sign-off with ``--record`` from a clean clone.

@@ -1,5 +1,5 @@
-Run O again: the M6 short over staging macro 3
-===============================================
+Run O again: the M6 short over staging macro 3 and its wire ECO
+===============================================================
 
 Run O's flow was run again from an empty folder (``build/flow``, ``make detail-route`` at 706d51f, whose flow
 files are run O's), because the machine's build folder was gone. Every stage gave run O's figures: global route
@@ -22,50 +22,74 @@ The router stops with one violation (``build/flow/5_2_route_drc.rpt``)::
   	srcs: net:beat_data\[124\] net:net81823
   	bbox = (180.9490, 18.5600) - (181.6110, 18.5920) on Layer M6
 
-Both nets run on the M6 track at y = 18.576 um: ``net81823`` (``place81823/Y`` to ``wire108051/A``) from x =
-177.276 to 181.584 um, where it goes up to M7 and down to the track at y = 17.232 um, and ``beat_data[124]``
+Both nets run on the M6 track at y = 18.576 um, over staging macro 3 (x 178.69 to 187.05 um):
+``net81823`` (``place81823/Y`` to ``wire108051/A``) from x = 177.276 to 181.584 um, and ``beat_data[124]``
 (``_71533_/Y`` to ``place74342/A``) from x = 180.972 to 182.508 um, a jog up from the track at y = 17.424 um
-and back down to the one at y = 18.384 um. A listing of the wires in the window x 176 to 184 um, y 16.5 to
-19.5 um (a Python script over the database's wire codes, not committed) shows every M6 track from y = 16.528
-to 18.640 um taken across the short's span by other nets, the VSS and VDD stripes at y = 18.73 and 19.11 um
-above them, and the M7 tracks at x = 180.56 to 180.88 um free. A move of either net's jog within M6 therefore
-needs another net moved too; no hand edit of the wires was made.
+and back down to the one at y = 18.384 um. The router's own repair passes do not clear it, and routing the two
+nets again on the routed database, one router pass at a time, stopped in the router's pass over the whole die
+with DRT-1231 on a scan enable pin that neither net reaches (efed1e1, with and without ``-no_pin_access``).
 
-A repair stage that routes the two nets again
-----------------------------------------------
+The wire ECO
+------------
 
-efed1e1 added a stage after the detailed route (``flow/5_2_route_repair.tcl``): it read the route's report,
-took the wires off every signal net that a short names, and ran the router again on the routed database one
-pass at a time (``detailed_route -single_step_dr`` and ``drt::step_dr``): one incremental pass over the whole
-die, in which the router routes only the nets without wires, then passes on the tiles with violations only.
-On the platform's example design (``gcd``, two nets bared) the first pass left 4 violations and the next none,
-and the drt checker found the same 5 violations on the result as on the example's own route. It also stopped,
-as it must, on a report with a line it could not read and on one with an unknown source kind.
+``scripts/reports/route_window/list_shapes.py`` lists every M5, M6 and M7 shape (wires at their width, the
+metal of every via, power stripes and their vias, macro obstructions) in x 170 to 195 um and y 12 to 30 um of
+``5_2_detail_route.odb``, and ``free_tracks.py`` finds the free tracks in it. Every M6 track from y = 15.056 to
+18.640 um is taken between x = 180.5 and 182.8 um, so ``beat_data[124]``'s jog has nowhere else to go. But
+``net81823`` needs its part of the track only to reach an M7 drop at x = 181.584 um, from which it runs down
+to y = 15.632 um, east, and up on M7 at x = 186.320 um to y = 27.280 um, where it turns east to its load. The
+M7 track at x = 180.240 um is free from y = 18.576 to 27.280 um, and the M6 track at y = 27.280 um is one of
+six in the window that are free from x = 180.240 to 186.972 um (``free_tracks.py`` with the net's own wires
+left out).
 
-On run O's routed database it failed: pin access took 4:34 with every wire in place, and the pass over the
-die reached 37.2 GB at 40% and stopped with ``[ERROR DRT-1231] Pin g_lane\[1\].u_lane.g_slot\[1\].last_byte\[0\]$_DFF_P_/SE
-does not have access point`` (``build/flow/logs/5_2_route_repair.log``). Pin access had been computed again
-with the other nets' wires over the pins. The same script with ``-no_pin_access`` added, so that the router
-keeps the access points of the detailed route in the database, was run by hand on a folder of its own
-(``build/flowP``) and stopped with the same error at the same point (37 GB at 40%). So the router, run again on
-this routed database, cannot reach that pin: the cause (why a pass that should route only the two bare nets
-reaches a scan enable pin) was not found. The stage was taken out again (f384a77), so that ``make`` builds the
-layout that sign-off judges. The short stays open, on pending rows for the ``routing`` and ``lvs`` groups.
+The stage ``5_2_route_eco`` (``flow/5_2_route_eco.sh``, after ``5_2_detail_route`` in ``make detail-route``)
+makes that move: ``flow/5_2_route_eco.py`` takes 13 of ``net81823``'s wires off (from its M6 wire east of
+x = 180.240 um to the M7 riser at x = 186.320 um) and puts 5 on (the shortened M6 wire, a via up, M7 to
+y = 27.280 um, a via down and M6 east to x = 186.972 um). The net's segments go from 38.346 to 32.458 um. The
+script refuses a route whose report lists a violation that its table is not for, or whose wires differ from
+the table, and it checks that the wire written again from its decoded paths equals the wire before anything is
+changed. The router's rule check (``drt::check_drc``) on the box around the move (x 175.3 to 189.0 um, y 13.6
+to 29.3 um) lists 5 violations on the detailed route and 4 after the move: the short is gone, and the 4 left
+are ``Lef58EolKeepOut`` markers (on ``net66965``'s M4 at the macro's east edge and on ``beat_data[126]`` and
+``net94006`` at x = 175.8 um) that the check lists before the move as well and that the detailed route's own
+report does not list; ``flow/route_drc_compare.py`` fails the stage on a short or on any violation not there
+before (``tests/route_eco_bad/run.sh`` shows it failing on a short left, a new violation and an unread line).
 
 The rest of the flow
 --------------------
 
-``make gds`` at f384a77 then ran the extraction (97 s), the routed repair (519 s), fill (90 s) and the GDS
-(28 s) on the detailed route with its short. The routed repair's own timing gives run O's figures: setup
--5.97 ps on one endpoint after the repair, hold -6.83 ps.
+``make gds`` at f295dd3 ran the ECO stage (35 s), the extraction (100 s), the routed repair (538 s), fill and
+the GDS (27 s) on the moved wires. The routed repair's own timing gives run O's figures: setup -5.97 ps on one
+endpoint after the repair, hold -6.83 ps.
 
-Sign-off figures renewed
-------------------------
+Sign-off
+--------
 
-``signoff run signoff/hje.toml -D flow=build/flow -j 12 --only placement,slack,exceptions --out build/so_rec
---record`` at d60e377 on this folder: SIGNOFF PARTIAL, ``placement`` (4 of 4) and ``exceptions`` (3 of 3,
-1,530 s) pass, ``slack`` open on its pending rows (setup -5.97 ps at SS on one endpoint, hold -6.83 ps at FF on
-two). It wrote cell_area_um2 = 14,345, excepted_endpoints = 15,059, setup_slack_ns = -0.005971 and
-hold_slack_ns = -0.006829 to ``runs/signoff.csv``; synth_cells = 53,767 came from ``--only
-lock,design,bench,coverage,mutants,size --record`` at efed1e1 (all six pass). The ``routing``, ``lvs``,
-``drc``, ``power`` and the other layout groups were not run in this session.
+``make signoff`` at f295dd3 on this folder (``build/flow``, O ECO sign-off; views, the sign-off command with
+``-j 8``, the project's target scripts and the scan shift simulation) ended ``SIGNOFF FAIL hje (not signed
+off): 23 passed; failed: routing, lvs, rebuilt, record; open: slack, clocks, electrical``::
+
+  FAIL  lvs          7 of 8 items passed, 859 s
+          fail pending/shorts: nothing fails under the pending row hje:lvs:shorts: remove the row
+  PASS  power        5 of 5 items passed, 1003 s
+  OPEN  electrical   7 of 13 items passed, 1332 s      (721 pins over at SS, 359 at TT, 295 at FF)
+  OPEN  slack        33 of 36 items passed, 1334 s     (setup -5.97 ps at SS, hold -6.83 ps at FF)
+  PASS  drc          3 of 3 items passed, 1582 s
+  OPEN  clocks       17 of 19 items passed, 2500 s     (49.3 ps at TT on one register clock pin)
+  PASS  ir           2 of 2 items passed, 2676 s       (VDD 0.68%, VSS 0.82%)
+  FAIL  routing      6 of 8 items passed, 3338 s
+          fail pending/shorts: nothing fails under the pending row hje:routing:shorts: remove the row
+          fail pending/rules/Short/M6: nothing fails under the pending row hje:routing:rules/Short/M6: remove the row
+  FAIL  rebuilt      2 of 5 items passed, 2 s          (the committed timing models were run N's)
+  FAIL  record       18 of 19 items passed, 0 s
+          fail timed_endpoints: 53488, recorded as 51598 (within 1.03e+03)
+
+``routing`` found 0 shorts, 0 rule violations and 0 of 102,429 signal nets open (wire length 1,380,738 um,
+1,217,793 vias); the three pending rows for the short were removed. ``make views`` failed on its own FF
+comparison (33 of 3,431 figures out, all ``ring_out`` clock to output, 4.0 to 4.4% against 4%) as on run N,
+and its SS and TT comparisons pass; its three timing models are committed as built. ``signoff run
+signoff/hje.toml -D flow=build/flow -j 12 --only slack,rebuilt --out build/so_slack --record`` then passed
+``rebuilt`` (5 of 5), left ``slack`` open on its pending rows and wrote the same three slack figures to
+``runs/signoff.csv``; ``--only constrained --record`` (``build/so_con``) wrote ``timed_endpoints``. The project's target scripts gave run O's figures (``core_clk`` skew 94.2 ps at SS, the
+clock transition, shift hold at FF and clock trunk scripts fail as listed in the README), and the scan shift
+simulation shifted 16 of 16 chains (299 s).

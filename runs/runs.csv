@@ -25,3 +25,4 @@ route_N,6_final,-59.9,-1056,0.09,0,0,not read,29_run_n.rst
 grt_O,5_1_global_route,-33.14,-824,-2.89,0,not run,43958,30_run_o.rst
 route_O,6_final,-5.97,-6,-6.83,0,1,not read,30_run_o.rst
 route_O_again,5_2_detail_route,-33.14 (global route),-824,-2.89,0,1,not read,31_run_o_short.rst
+route_O_eco,6_final,-5.97,-6,-6.83,0,0,not read,31_run_o_short.rst

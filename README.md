@@ -9,16 +9,21 @@ sixth (a325209) judges each last segment's compare one cycle later, from registe
 compare no longer reaches the queue's counters and space flag. The function sign-off groups pass on a325209
 (`signoff run signoff/hje.toml -j 4 --only lock,design,bench,coverage,mutants`, and again with `size` and
 `--record` at efed1e1). Its layout is run O (`runs/30_run_o.rst`), made again from an empty folder at 706d51f
-with the same figures at every stage (`runs/31_run_o_short.rst`): the detailed router stops at its limit of 40
-passes with one M6 short between `beat_data[124]` and `net81823` over the east edge of staging macro 3, so
-sign-off's `routing` and `lvs` groups fail on it (pending rows); a stage that routed the two nets again
-failed in the router (efed1e1, taken out in f384a77). The sign-off's `slack` group on run O gives setup
--5.97 ps at SS on one endpoint and hold -6.83 ps at FF on two, and `electrical` 721 signal pins over the
-transition limit at SS. Run O has no full sign-off and its views are not built. `runs/signoff.csv` holds run
-L's full sign-off figures (`runs/28_run_l.rst`) but for those renewed on run O with `--record`: the synthesis
-cell count and the bench figures (`--only lock,design,bench,coverage,mutants,size` at efed1e1), and the
-areas, slacks and exception counts (`--only placement,slack,exceptions` at f384a77). The committed views are
-run N's (9f65401). The outline is 390.96 x 195.48 um (core).
+with the same figures at every stage, with the wire ECO stage of f295dd3 after its detailed route
+(`runs/31_run_o_short.rst`): the router stops at its limit of 40 passes with one M6 short between
+`beat_data[124]` and `net81823`, and the ECO moves `net81823` onto free M7 and M6 tracks. `make signoff` on
+that folder at f295dd3 (O ECO sign-off) passes 23 groups, `drc`, `ir` and `power` among them; `routing` and
+`lvs` find no short, open or rule violation and failed only on their three pending rows for the short, which
+held nothing any more and are removed. It is open on `slack` (setup -5.97 ps at SS on one endpoint, hold -6.83 ps at FF on two), `electrical` (721
+signal pins over the transition limit at SS) and `clocks` (one register clock pin at 49.3 ps at TT), all on
+pending rows. It failed on `rebuilt` (the committed timing models were run N's) and on `record`
+(`timed_endpoints` 53,488 against run L's 51,598); the models of that run are committed, `signoff run --only
+slack,rebuilt --record` passed `rebuilt` and wrote the same slacks, and `signoff run --only constrained
+--record` wrote `timed_endpoints`. `runs/signoff.csv`
+holds run L's full sign-off figures (`runs/28_run_l.rst`) but for those renewed on run O with `--record`: the
+synthesis cell count and the bench figures (`--only lock,design,bench,coverage,mutants,size` at efed1e1), the
+areas and exception counts (`--only placement,slack,exceptions` at d60e377), and the slacks and the timed
+endpoints (`--only slack,rebuilt` and `--only constrained`, each with `--record`, on the ECO's folder). The outline is 390.96 x 195.48 um (core).
 
 ![Routed layout of hje, run O](runs/hje_route_O.png)
 
@@ -49,8 +54,8 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Utilization | about 50% | 57.5% routed (run O); 57.7% (run N) | 6cc56f9, run O, `scripts/targets/utilization.tcl`; 0932288, run N |
 | Clock trunk below M6 | none | 490 trunk nets with wire below M6 (run O, routed); 577 of 3,222 (run N, routed) | 6cc56f9, run O, `scripts/targets/clock_trunk.tcl`; 0932288, run N |
 | Transition | 75 ps signal, 45 ps clock | 721 signal pins over at SS, 359 at TT, 295 at FF, worst 182.6 ps on `wire94657/A` (O slack sign-off); 730, 346 and 257, worst 237.4 ps (N sign-off); every clock net pin: 247 of 25,406 over 45 ps at SS (worst 141.9 ps on a lane 0 crossbar data gate copy's net), 126 at TT, 87 at FF (run O, routed); 292 of 26,370 at SS (run N, routed); sign-off's register clock pin check at TT not reported on run N (3 of 14,423 pins at 88.8 ps in the L sign-off) | 6cc56f9, O slack sign-off, sign-off `electrical`; 6cc56f9, run O, `scripts/targets/clock_transition.tcl`; e4a8c2e, N sign-off; 0932288, run N; dbe0818, L sign-off |
-| Static IR drop per rail | at most 1.0% (block share of 2%) | not reported on run N (its sign-off stopped before the `ir` group); VDD 0.68% (4.77 mV), VSS 0.81% (5.70 mV) (L sign-off) | dbe0818, L sign-off, sign-off `ir` |
-| Routing, DRC, LVS | clean | run O: one M6 short between `beat_data[124]` and `net81823` at (180.95, 18.56) to (181.61, 18.59) um, left when the router stopped at 40 passes (`build/flow/5_2_route_drc.rpt`, the same after run O's route was made again); sign-off's `routing` and `lvs` groups were not run on it here; run N: detailed route clean after 33 of at most 40 passes, sign-off DRC and LVS pass (N sign-off); routing, DRC and LVS pass (L sign-off) | 706d51f, run O again (`runs/31_run_o_short.rst`); e4a8c2e, N sign-off; dbe0818, L sign-off |
+| Static IR drop per rail | at most 1.0% (block share of 2%) | VDD 0.68% (4.77 mV), VSS 0.82% (5.74 mV) (O ECO sign-off); VDD 0.68% (4.77 mV), VSS 0.81% (5.70 mV) (L sign-off) | f295dd3, O ECO sign-off, sign-off `ir`; dbe0818, L sign-off |
+| Routing, DRC, LVS | clean | run O with the wire ECO: sign-off `routing` (0 shorts, 0 rule violations, 0 of 102,429 signal nets open), `drc` and `lvs` pass (O ECO sign-off); the detailed route alone stops at 40 passes with one M6 short between `beat_data[124]` and `net81823` (`build/flow/5_2_route_drc.rpt`), which the wire ECO stage `5_2_route_eco` takes away (`runs/31_run_o_short.rst`); run N: detailed route clean after 33 of at most 40 passes, sign-off DRC and LVS pass (N sign-off); routing, DRC and LVS pass (L sign-off) | f295dd3, O ECO sign-off; e4a8c2e, N sign-off; dbe0818, L sign-off |
 
 The picture shows run O's final database (`scripts/picture.tcl` on `build/flowO/6_final.odb` at 6cc56f9), on the floorplan of every run since run B: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
 
@@ -65,15 +70,16 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 | `make place` | Synthesis, scan flip-flops, floorplan, pins, power grid and placement, each stage saved in `build/flow` |
 | `make trial-route` | A trial global route of the placed design, for the congestion map |
 | `make cts` | Scan chain stitching, clock trees with their balance and the moves of registers that arrive far from their gate's mean, then timing repair after the tree |
-| `make global-route`, `make detail-route`, `make gds` | Global route, then the drivers of slow clock nets stepped up, `core_clk`'s branches and `ctl_clk`'s tree balanced again to the `core_clk` register mean, and the drivers of slow signal nets stepped up, all on its parasitics (`5_1_route_balance`), then setup and hold repair on them in a session of its own (overflow stops either), detailed route, fill and the final database, and the GDS |
+| `make global-route`, `make detail-route`, `make gds` | Global route, then the drivers of slow clock nets stepped up, `core_clk`'s branches and `ctl_clk`'s tree balanced again to the `core_clk` register mean, and the drivers of slow signal nets stepped up, all on its parasitics (`5_1_route_balance`), then setup and hold repair on them in a session of its own (overflow stops either), detailed route, then the wire ECO (`5_2_route_eco`: `flow/5_2_route_eco.py` moves the wires of a net in a short that the route's report lists, by its table, and the router's rule check on the box around the move must list no short and nothing new), fill and the final database, and the GDS |
 | `make eco` | Extraction of the routed design in a session of its own (`flow/5_3_extract.tcl`, since extraction drops the router's patch shapes), then timing repair on the routed database by threshold voltage swaps only (the three cell flavors share their abstracts, so every wire stays as routed): the clock tree's cells back to LVT, then setup swaps on the failing paths, the clock gates whose enable still misses one flavor faster, hold swaps, and swaps of the drivers of nets over the transition limit, with checks that only flavors changed and that the wires hold their codes as routed; fill reads its database |
 | `make signoff` | Everything above to the GDS, then `make views` (sign-off compares the committed views with them), `signoff run`, the project's target scripts (`scripts/targets/run_all.sh`) and the scan shift simulation (`tests/scan_shift/run.sh`) |
 | `make views` | Hand-off views of the routed block: GDS, LEF, a Liberty model per corner (each written in its own session), netlist, SPEF and SDC, in `build/views` |
 | `make chip-grade` | The grade's chip-level set-up script (`integration/hje_chip_grade.tcl`) sourced in a small top that times the block's models at SS, TT and FF |
 | `bash tests/targets_bad/run.sh DB.odb` | Each target script run on a bad copy of a database, to show that it fails |
+| `bash tests/route_eco_bad/run.sh` | The wire ECO's rule check comparison (`flow/route_drc_compare.py`) on a good pair of reports and on three bad ones (a short left, a new violation, an unread line); part of `make ci` |
 | `bash tests/vt_swap_bad/run.sh` | The routed repair's own checks (flavor abstracts alike, only flavors changed) on a good input and four bad ones; part of `make ci`. `tests/vt_swap_bad/wires.tcl` shows the wire check failing on a routed database after an extraction (it needs a routed database, so it is not in CI) |
 
-Every repair of the routed design is a stage of the flow (`make eco`); no ECO or metal-change script or patch lies outside it. Every stage reruns when the content of its inputs changes. `build/` is a work folder and can be a link to a cache folder.
+Every repair of the routed design is a stage of the flow (the wire ECO in `make detail-route`, the flavor swaps in `make eco`); no ECO or metal-change script or patch lies outside it. Every stage reruns when the content of its inputs changes. `build/` is a work folder and can be a link to a cache folder.
 
 ## Layout of the repository
 
@@ -93,13 +99,13 @@ Every repair of the routed design is a stage of the flow (`make eco`); no ECO or
 
 ## Open items
 
-- Sign-off: run O, the layout of the RTL of a325209, needs its views and the full sign-off with `--record` from a clean clone; run N's full sign-off was stopped before its verdict (see the status above). Release 1.0 (be7a837) stays released, not signed off.
-- Run O's detailed route: one M6 short between `beat_data[124]` and `net81823` at (180.95, 18.56) um over the east edge of staging macro 3 is left when the router stops at its 40 passes, so sign-off's `routing` and `lvs` groups fail (pending rows `hje:routing:shorts`, `hje:routing:rules/Short/M6`, `hje:lvs:shorts`). Every M6 track across the short's span is taken by other nets, and routing the two nets again on the routed database stopped in the router with DRT-1231 on a scan enable pin, with and without `-no_pin_access` (`runs/31_run_o_short.rst`). The next try is a route that ends clean, by a change before the detailed route.
+- Sign-off: run O with the wire ECO is not signed off: `slack`, `electrical` and `clocks` stay open on their pending rows (O ECO sign-off, see the status above). Its full sign-off ran on the build folder of this machine, not on a folder built from a clean clone (about five and a half hours of flow). Release 1.0 (be7a837) stays released, not signed off.
+- The wire ECO stage holds a table made for run O's route: a route that ends with another violation, or with other wires on `net81823`, stops the stage, and the table must then be made again from a listing (`scripts/reports/route_window/`). The router's rule check run on its own lists four `Lef58EolKeepOut` markers around the move before and after it that the detailed route's report does not list (`runs/31_run_o_short.rst`); sign-off's `routing` and `drc` groups pass.
 - Setup and hold: -59.9 ps at SS on 41 endpoints (N sign-off), 20 of them the lanes' result queue counters, which a325209 takes off the segment compare; 12 are `u_bucket.heap_used` (-24.3 ps), 7 clock gate enables (worst the bucket heap gate at -58.4 ps), and `u_bucket.probe_candidate` is at -42.6 ps. On run O the routed repair's own timing of the extraction leaves setup at -5.97 ps on one endpoint (`u_bucket.last_store` to `u_bucket.claimed_word[24]`) and hold at -6.83 ps on two (`g_lane[1].u_lane.result_space` to `u_heap.g_bank[1].priority_mask[1]`), where its hold swaps were undone for setup; the sign-off's `slack` group gives the same two figures (pending rows).
 - Signal transitions: 721 pins over 75 ps at SS, 359 at TT and 295 at FF (O slack sign-off), worst 182.6 ps on `wire94657/A`, against run N's 730 and run L's 583 at SS.
 - Clock transitions: the project's `clock_transition` script holds every pin of every clock net to 45 ps. On run O, routed: 247 pins over at SS, 126 at TT and 87 at FF, worst 141.9 ps at SS on a lane 0 crossbar data gate copy's net and the `ring_clk` leaf feed at 95 ps. On run N, routed: 292 pins over at SS on 76 nets (worst 160.3 ps on `clkload26/A`, a lane 2 crossbar data gate copy's net), 176 at TT and 115 at FF, 48, 12 and 3 of them register or macro clock pins; listed in `signoff/pending`. The worst nets are long wires on the tree that no driver size mends: `ring_clk`'s leaf feed (one `BUFx24` driving 16 leaf buffers about 85 um away), the bucket claim gate's output, a `core_clk` level-2 net of 115 um and far leaf split buffers fed from delay chains. They need a buffer part way, as run K15's feed buffer gave far leaf split buffers (branch k15 was never landed and is not in the repository). The clock driver sizing at the route balance stage (0a300bd, 642b03a) did not bring the count down (run N against run L's 258 at SS).
 - Clock skew: `core_clk` 94.2 ps at SS at the registers and 97.2 ps with the macro pins on run O (94.9 and 102.3 ps on run N; target 80 ps); not diagnosed. `ctl_clk`'s insertion is 25.6 ps under `core_clk`'s at SS and 33.8 ps at FF on run O (24.4 and 34.4 ps on run N; target within 30 ps). The integration notes give the skew between the two clock pins that the block's slack allows (`ctl_clk` from 14.6 ps early to 15.5 ps late).
-- Hand-off views: the FF model's clock to output on 23 `ring_out` ports is 4.0 to 4.4% later than the block's timing, against the comparison's 4%, so `flow/views.sh` fails (the models are committed as built, 9f65401).
+- Hand-off views: on run O with the wire ECO, 33 of the FF model's 3,431 figures are outside the comparison's tolerance, all `ring_out` clock to output, 4.0 to 4.4% later than the block's timing against 4% (the 20 that `build/views/compare_ff.txt` lists), so `flow/views.sh` fails; SS and TT pass. The models are committed as built by `make views` in the O ECO sign-off run (run N's had 23 ports out).
 - Coverage: two branches of `rtl/hje_control.sv` (the hold branches of the event counters and the sticky overflow) are reached only with the scan test enable, since their gates open only for an event, a clear start or the reset.
 - Clock trunk: 490 trunk nets have wire below M6 on run O and 577 of 3,222 on run N, many of them a single leg of 1 to 2 um from a pin, outside the script's 1.0 um pin access window.
 - Run N's folder matches the flow files of HEAD apart from a comment in `flow/slew_sizing.tcl` (8439175), so `make gds` on it would run the route balance stage and every later stage again.
