@@ -54,6 +54,10 @@ are ``Lef58EolKeepOut`` markers (on ``net66965``'s M4 at the macro's east edge a
 ``net94006`` at x = 175.8 um) that the check lists before the move as well and that the detailed route's own
 report does not list; ``flow/route_drc_compare.py`` fails the stage on a short or on any violation not there
 before (``tests/route_eco_bad/run.sh`` shows it failing on a short left, a new violation and an unread line).
+``flow/5_2_route_eco.py`` itself was run by hand on two bad inputs in folders of their own: with the report's
+box moved by one track it stopped with "no change is for the violation Short ...", and on the ECO's own
+output, whose wires are already moved, with "the wire to take off ('seg', 'M6', (177276, 18576), (181584,
+18576)) is on the net 0 times". Those two runs need the routed database, so they are not in ``make ci``.
 
 The rest of the flow
 --------------------

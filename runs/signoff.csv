@@ -14,5 +14,5 @@ hje,power_mw,159.063
 hje,probe_rate_over_required,1.11111
 hje,setup_slack_ns,-0.005971
 hje,synth_cells,53767
-hje,timed_endpoints,51598
+hje,timed_endpoints,53488
 hje,wire_length_um,1.36596e+06
