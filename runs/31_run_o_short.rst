@@ -97,3 +97,22 @@ signoff/hje.toml -D flow=build/flow -j 12 --only slack,rebuilt --out build/so_sl
 ``runs/signoff.csv``; ``--only constrained --record`` (``build/so_con``) wrote ``timed_endpoints``. The project's target scripts gave run O's figures (``core_clk`` skew 94.2 ps at SS, the
 clock transition, shift hold at FF and clock trunk scripts fail as listed in the README), and the scan shift
 simulation shifted 16 of 16 chains (299 s).
+
+``make signoff`` was then run again on the same folder at 05cd901, with the pending rows removed, the new
+timing models committed and ``timed_endpoints`` renewed (O ECO sign-off 2, ``build/signoff/hje``)::
+
+  PASS  lvs          7 of 7 items passed, 1126 s
+  OPEN  electrical   7 of 13 items passed, 1177 s      (721 pins over at SS, 359 at TT, 295 at FF)
+  OPEN  slack        33 of 36 items passed, 1182 s     (setup -5.97 ps at SS, hold -6.83 ps at FF)
+  PASS  drc          3 of 3 items passed, 1460 s
+  PASS  ir           2 of 2 items passed, 1494 s
+  OPEN  clocks       17 of 19 items passed, 2603 s     (49.3 ps at TT on one register clock pin)
+  PASS  routing      6 of 6 items passed, 3272 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN hje (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` passed (5 of 5). Every open item is on its pending row. The make target still exits non-zero:
+``flow/views.sh`` fails its FF comparison as above, and 7 of the 14 target scripts fail (``clock_skew`` at SS
+and FF, ``clock_transition`` at SS, TT and FF, ``shift_timing`` at FF, ``clock_trunk``), with run O's figures.
+The scan shift simulation shifted 16 of 16 chains.
+

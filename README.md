@@ -19,7 +19,11 @@ signal pins over the transition limit at SS) and `clocks` (one register clock pi
 pending rows. It failed on `rebuilt` (the committed timing models were run N's) and on `record`
 (`timed_endpoints` 53,488 against run L's 51,598); the models of that run are committed, `signoff run --only
 slack,rebuilt --record` passed `rebuilt` and wrote the same slacks, and `signoff run --only constrained
---record` wrote `timed_endpoints`. `runs/signoff.csv`
+--record` wrote `timed_endpoints`. `make signoff` again at 05cd901 (O ECO sign-off 2) ended `SIGNOFF OPEN hje (not
+signed off): 27 passed; open: slack, clocks, electrical`, each open item on its pending row, with `routing`,
+`lvs`, `rebuilt` and `record` (19 of 19) passing; the target exits non-zero on `flow/views.sh`'s FF comparison
+and on 7 of the project's 14 target scripts (clock skew, clock transition, shift hold at FF, clock trunk),
+each listed under open items. `runs/signoff.csv`
 holds run L's full sign-off figures (`runs/28_run_l.rst`) but for those renewed on run O with `--record`: the
 synthesis cell count and the bench figures (`--only lock,design,bench,coverage,mutants,size` at efed1e1), the
 areas and exception counts (`--only placement,slack,exceptions` at d60e377), and the slacks and the timed
@@ -55,7 +59,7 @@ Figures come from the runs named, at the commit named. Runs 07 to 10 and the rou
 | Clock trunk below M6 | none | 490 trunk nets with wire below M6 (run O, routed); 577 of 3,222 (run N, routed) | 6cc56f9, run O, `scripts/targets/clock_trunk.tcl`; 0932288, run N |
 | Transition | 75 ps signal, 45 ps clock | 721 signal pins over at SS, 359 at TT, 295 at FF, worst 182.6 ps on `wire94657/A` (O slack sign-off); 730, 346 and 257, worst 237.4 ps (N sign-off); every clock net pin: 247 of 25,406 over 45 ps at SS (worst 141.9 ps on a lane 0 crossbar data gate copy's net), 126 at TT, 87 at FF (run O, routed); 292 of 26,370 at SS (run N, routed); sign-off's register clock pin check at TT not reported on run N (3 of 14,423 pins at 88.8 ps in the L sign-off) | 6cc56f9, O slack sign-off, sign-off `electrical`; 6cc56f9, run O, `scripts/targets/clock_transition.tcl`; e4a8c2e, N sign-off; 0932288, run N; dbe0818, L sign-off |
 | Static IR drop per rail | at most 1.0% (block share of 2%) | VDD 0.68% (4.77 mV), VSS 0.82% (5.74 mV) (O ECO sign-off); VDD 0.68% (4.77 mV), VSS 0.81% (5.70 mV) (L sign-off) | f295dd3, O ECO sign-off, sign-off `ir`; dbe0818, L sign-off |
-| Routing, DRC, LVS | clean | run O with the wire ECO: sign-off `routing` (0 shorts, 0 rule violations, 0 of 102,429 signal nets open), `drc` and `lvs` pass (O ECO sign-off); the detailed route alone stops at 40 passes with one M6 short between `beat_data[124]` and `net81823` (`build/flow/5_2_route_drc.rpt`), which the wire ECO stage `5_2_route_eco` takes away (`runs/31_run_o_short.rst`); run N: detailed route clean after 33 of at most 40 passes, sign-off DRC and LVS pass (N sign-off); routing, DRC and LVS pass (L sign-off) | f295dd3, O ECO sign-off; e4a8c2e, N sign-off; dbe0818, L sign-off |
+| Routing, DRC, LVS | clean | run O with the wire ECO: sign-off `routing` (0 shorts, 0 rule violations, 0 of 102,429 signal nets open), `drc` and `lvs` pass (O ECO sign-off); the detailed route alone stops at 40 passes with one M6 short between `beat_data[124]` and `net81823` (`build/flow/5_2_route_drc.rpt`), which the wire ECO stage `5_2_route_eco` takes away (`runs/31_run_o_short.rst`); run N: detailed route clean after 33 of at most 40 passes, sign-off DRC and LVS pass (N sign-off); routing, DRC and LVS pass (L sign-off) | f295dd3, O ECO sign-off; 05cd901, O ECO sign-off 2; e4a8c2e, N sign-off; dbe0818, L sign-off |
 
 The picture shows run O's final database (`scripts/picture.tcl` on `build/flowO/6_final.odb` at 6cc56f9), on the floorplan of every run since run B: the heap row under the ring corridor, the lane logic below it, the bucket, staging and reorder macros along the south edge, and the key and match pins in the gap between the staging and reorder macros. M6 (blue) carries the lane buses over the heap row. `runs/README.md` holds the table of runs.
 

@@ -56,7 +56,7 @@ Each row is one run of the flow on the full design at the commit named. Timing i
 | grt-O | a325209 (flow 642b03a) | global route, from an empty folder: lane result queue judged one cycle later | -33.14 (global route) | -0.82 | -2.89 | none | | 43,958 design area, 58% | [run O](30_run_o.rst) |
 | route-O | a325209 (flow 642b03a) | detailed route stopped at 40 passes with one M6 short, routed repair, fill, GDS; sign-off `slack` and `electrical` groups only | -5.97 (sign-off, SS) | -0.006 | -6.83 (FF) | none | 1 router violation (M6 short) after 40 passes (3:44:57) | 57.5% utilization | [run O](30_run_o.rst) |
 | route-O again | a325209 (flow of 706d51f, then f384a77 from the extraction on) | run O made again from an empty folder: the same figures at every stage and the same short; a route repair stage (efed1e1) stopped in the router with DRT-1231; sign-off `placement`, `slack` and `exceptions` with `--record` | -5.97 (routed repair's timing, SS) | -0.006 | -6.83 (FF) | none | 1 router violation (M6 short) after 40 passes (3:30:50) | | [run O again](31_run_o_short.rst) |
-| route-O ECO | a325209 (flow of f295dd3) | run O's route made again with the wire ECO stage after it, which moves `net81823` off the M6 short; routed repair, fill, GDS, views; `make signoff` (O ECO sign-off): 23 groups passed, `routing` and `lvs` clean but for their outdated pending rows, then `--only slack,rebuilt` and `--only constrained` with `--record` | -5.97 (sign-off, SS) | -0.006 | -6.83 (FF) | none | 1 router violation (M6 short) after 40 passes; 0 shorts and 0 rule violations in sign-off after the ECO | 57.5% utilization | [run O again](31_run_o_short.rst) |
+| route-O ECO | a325209 (flow of f295dd3) | run O's route made again with the wire ECO stage after it, which moves `net81823` off the M6 short; routed repair, fill, GDS, views; `make signoff` (O ECO sign-off): 23 groups passed, `routing` and `lvs` clean but for their outdated pending rows, then `--only slack,rebuilt` and `--only constrained` with `--record`, then `make signoff` at 05cd901: SIGNOFF OPEN, 27 passed, open on slack, clocks and electrical | -5.97 (sign-off, SS) | -0.006 | -6.83 (FF) | none | 1 router violation (M6 short) after 40 passes; 0 shorts and 0 rule violations in sign-off after the ECO | 57.5% utilization | [run O again](31_run_o_short.rst) |
 
 The design area that placement reports counts the macros and the standard cells together. Cell counts exclude the macros.
 
